@@ -180,6 +180,7 @@ module tetbury_ce_tb;
   bit hold_exempt = 1'b0;
   logic [30:0] held_symbol = '0;
   bit stall_enable = 1'b0;
+  bit ready_hold = 1'b0;
   int stall_left = 0;
   int frame_blocked = 0;
   int most_blocked = 0;
@@ -597,6 +598,8 @@ module tetbury_ce_tb;
         next_ready = frame_blocked >= STALL_BUDGET;
       end
     end
+    if (ready_hold)
+      next_ready = 1'b0;
     dmp_ready <= #(DRIVE_NS) next_ready;
   endtask
 
@@ -1285,6 +1288,323 @@ module tetbury_ce_tb;
     check_counters(1, 4, 0, 0, "at the end of the stream");
   endtask
 
+  // a fresh block for a run's later part: the first power-up, or a core reset and div_sync
+  task automatic restart_block(input logic [15:0] control);
+    wait_stream_idle();
+    if (!monitors_on) begin
+      power_up(1'b1);
+      configure(control);
+    end else begin
+      core_reset_sequence(0, -1, control);
+    end
+    clear_stream_marks();
+  endtask
+
+  // resets straight from their ports in test_mode, with the divided clocks bypassed to clk_core
+  task automatic run_test_mode();
+    logic [15:0] scratch;
+    watchdog_cycles = core_cycle + 20000;
+    while (host_busy)
+      @(negedge clk_sys);
+
+    // test_mode is static, so it changes only while both domains are in reset
+    @(posedge clk_core);
+    #3.7;
+    assert_core_reset();
+    rst_sys_n = 1'b0;
+    repeat (4)
+      @(posedge clk_core);
+    test_mode = 1'b1;
+    repeat (4)
+      @(posedge clk_core);
+    #2.3;
+    rst_sys_n = 1'b1;
+    repeat (3)
+      @(posedge clk_core);
+    #2.3;
+    rst_core_n = 1'b1;
+
+    // registers at their reset values, and no alignment without div_sync
+    expect_register(ADDR_ID, BLOCK_ID, "ID in test_mode");
+    expect_register(ADDR_STATUS, 16'h0000, "STATUS in test_mode after a core reset");
+    expect_register(ADDR_CONTROL, 16'h0000, "CONTROL in test_mode after a core reset");
+    expect_register(ADDR_SCRATCH, 16'h0000, "SCRATCH in test_mode after a core reset");
+    check_counters(0, 0, 0, 0, "in test_mode after a core reset");
+    scratch = 16'hA5C3;
+    register_write(ADDR_SCRATCH, scratch);
+    configure(16'h007E);
+    expect_register(ADDR_SCRATCH, scratch, "SCRATCH in test_mode");
+
+    // a host reset leaves the register file alone
+    repeat (2)
+      @(posedge clk_sys);
+    #5.1;
+    rst_sys_n = 1'b0;
+    repeat (2)
+      @(posedge clk_sys);
+    #3.3;
+    rst_sys_n = 1'b1;
+    expect_register(ADDR_SCRATCH, scratch, "SCRATCH in test_mode after a host reset");
+    expect_register(ADDR_CONTROL, 16'h007E, "CONTROL in test_mode after a host reset");
+
+    // a core reset shorter than a clk_core cycle clears the registers
+    repeat (20)
+      @(posedge clk_core);
+    #2.1;
+    assert_core_reset();
+    #4.0;
+    rst_core_n = 1'b1;
+    repeat (5)
+      @(posedge clk_sys);
+    expect_register(ADDR_ID, BLOCK_ID, "ID in test_mode after a short core reset");
+    expect_register(ADDR_SCRATCH, 16'h0000, "SCRATCH in test_mode after a short core reset");
+    expect_register(ADDR_CONTROL, 16'h0000, "CONTROL in test_mode after a short core reset");
+    expect_register(ADDR_STATUS, 16'h0000, "STATUS in test_mode after a short core reset");
+
+    // leaving test_mode takes a reset and div_sync
+    @(posedge clk_core);
+    #3.7;
+    assert_core_reset();
+    rst_sys_n = 1'b0;
+    repeat (4)
+      @(posedge clk_core);
+    test_mode = 1'b0;
+    power_up(1'b1);
+    expect_status_bits(16'hFFFF, STATUS_ALIGNED, "STATUS after leaving test_mode");
+    expect_register(ADDR_CONTROL, 16'h0000, "CONTROL after leaving test_mode");
+    check_counters(0, 0, 0, 0, "after leaving test_mode");
+    register_write(ADDR_SCRATCH, ~scratch);
+    expect_register(ADDR_SCRATCH, ~scratch, "SCRATCH after leaving test_mode");
+  endtask
+
+  // frames cut short, overlong, or left without their successor's header
+  task automatic run_writer_cuts();
+    longint base;
+    int target;
+    watchdog_cycles = core_cycle + 360000;
+    load_case("pn420_4qam");
+    restart_block(case_control);
+    base = lines_sent;
+
+    // one sample past the frame length
+    queue_lines(frame_start[0], frame_start[1] - 1, 0, 1'b1);
+    queue_lines(frame_start[0] + 1, frame_start[0] + 1, 0, 1'b0);
+
+    // a new start inside the successor's header drops both
+    queue_lines(frame_start[0], frame_start[1] - 1, 0, 1'b1);
+    queue_lines(frame_start[1], frame_start[1] + 199, 0, 1'b0);
+
+    // with ENABLE cleared, a header that stops before sample 254
+    queue_lines(frame_start[0], frame_start[1] - 1, 0, 1'b1);
+    queue_lines(frame_start[1], frame_start[1] + 99, 0, 1'b0);
+
+    wait_lines(base + frame_length + 100);
+    expect_register(ADDR_FRAMES_DROPPED, 16'd1, "FRAMES_DROPPED after a sample past the frame length");
+    wait_lines(base + 2 * frame_length + 400);
+    expect_register(ADDR_FRAMES_DROPPED, 16'd3, "FRAMES_DROPPED after a new frame inside the successor's header");
+    configure(case_control & ~16'h0001);
+    wait_stream_idle();
+    repeat (400)
+      @(posedge clk_core);
+    expect_register(ADDR_FRAMES_DROPPED, 16'd4, "FRAMES_DROPPED after a header that stops with ENABLE cleared");
+    expect_status_bits(STATUS_BUSY, 16'h0000, "STATUS after the cut frames");
+
+    // with ENABLE cleared, the successor's header alone lets the frame finish
+    configure(case_control);
+    base = lines_sent;
+    expect_frames(0, 1);
+    target = frames_received + 1;
+    queue_lines(frame_start[0], frame_start[1] - 1, 0, 1'b1);
+    queue_lines(frame_start[1], frame_start[1] + TAIL_SAMPLES - 1, 0, 1'b1);
+    wait_lines(base + 1000);
+    configure(case_control & ~16'h0001);
+    wait_frames(target);
+    wait_stream_idle();
+    repeat (2000)
+      @(posedge clk_core);
+    check_counters(1, 4, 0, 0, "after the cut frames");
+  endtask
+
+  // a drain held far beyond its budget keeps the next frame's slot, so a later frame finds no free slot
+  task automatic run_no_free_slot();
+    longint base;
+    int target;
+    watchdog_cycles = core_cycle + 320000;
+    load_case("pn420_4qam");
+    restart_block(case_control);
+    base = lines_sent;
+    ready_hold = 1'b1;
+    expect_frames(0, 2);
+    target = frames_received + 2;
+
+    // frames 0 and 1, a frame that starts with frame 2's header, and one more start
+    queue_lines(frame_start[0], frame_start[2] - 1, 0, 1'b1);
+    queue_lines(frame_start[2], case_lines - 1, 0, 1'b0);
+    queue_lines(frame_start[0] + TAIL_SAMPLES, frame_start[1] - 1, 0, 1'b0);
+    queue_lines(frame_start[0], frame_start[0] + TAIL_SAMPLES - 1, 0, 1'b0);
+    wait_lines(base + 3 * frame_length + 100);
+    expect_register(ADDR_FRAMES_DROPPED, 16'd2, "FRAMES_DROPPED after a start that finds no free slot");
+    expect_status_bits(STATUS_BUSY, STATUS_BUSY, "STATUS while the drain is held");
+    ready_hold = 1'b0;
+    wait_frames(target);
+    wait_stream_idle();
+    repeat (2000)
+      @(posedge clk_core);
+    check_counters(2, 2, 0, 0, "after a start that finds no free slot");
+  endtask
+
+  // spectrum and channel of a synthetic case, and the equalizer's arithmetic
+  function automatic longint round_shift(input longint value, input int shift);
+    return (value + (longint'(1) << (shift - 1))) >>> shift;
+  endfunction
+
+  function automatic longint limit(input longint value, input longint low, input longint high);
+    return value < low ? low : value > high ? high : value;
+  endfunction
+
+  function automatic logic [31:0] soft_symbol(input longint y_re, input longint y_im, input longint h_re, input longint h_im);
+    longint power;
+    longint reciprocal;
+    longint z_re;
+    longint z_im;
+    int e;
+    int i;
+    int state;
+    power = h_re * h_re + h_im * h_im;
+    if (power == 0)
+      return 32'h0;
+    e = 0;
+    while ((power >> (e + 1)) != 0)
+      e++;
+    i = int'((e >= 8 ? power >> (e - 8) : power << (8 - e)) - 256);
+    reciprocal = ((longint'(1) << 26) + 513 + 2 * i) / (2 * (513 + 2 * i));
+    z_re = limit(round_shift((y_re * h_re + y_im * h_im) * reciprocal, e + 6), -32768, 32767);
+    z_im = limit(round_shift((y_im * h_re - y_re * h_im) * reciprocal, e + 6), -32768, 32767);
+    state = int'(limit(4 * e + (i >> 6) - 64, 0, 63));
+    return {2'b00, 6'(state), 12'(limit(round_shift(z_im, 2), -2048, 2047)),
+            12'(limit(round_shift(z_re, 2), -2048, 2047))};
+  endfunction
+
+  // PN420 at phase 0, +1 for a chip bit of 0
+  function automatic int chip420(input int j);
+    logic [254:0] bits;
+    bits = '0;
+    bits[0] = 1'b1;
+    for (int t = 0; t + 8 < 255; t++)
+      bits[t + 8] = bits[t + 6] ^ bits[t + 5] ^ bits[t + 4] ^ bits[t];
+    return bits[j % 255] ? -1 : 1;
+  endfunction
+
+  // two PN420 frames whose bodies are a constant plus impulses on samples 945 m and whose responses
+  // are one tap, then the head of a third frame. Every kernel sees one nonzero point or a constant,
+  // so T_Y gives exactly Y[k] = sum of r[945 m] (-j)^(m k), plus 3780 times the constant at k = 0, and
+  // T_H a flat H. The next header carries the chips through the same channel, so the head
+  // corrections cancel it
+  task automatic build_synthetic_case();
+    int spikes [2][4][2];
+    int offsets [2][2];
+    int taps [2][2];
+    int line;
+    int phase;
+    longint y_re;
+    longint y_im;
+    spikes = '{'{'{0, 0}, '{-50, -20}, '{70, -30}, '{20, -50}},
+               '{'{270, 276}, '{-250, 400}, '{120, 80}, '{-50, -333}}};
+    offsets = '{'{0, 0}, '{3, 1}};
+    taps = '{'{1, 0}, '{320, 192}};
+    case_name = "synthetic";
+    case_control = 16'h0001;
+    header_length = 420;
+    frame_length = header_length + SYMBOLS;
+    case_frames = 3;
+    case_lines = 2 * frame_length + TAIL_SAMPLES;
+    case_response_count = 2;
+    case_blocks = 2;
+    for (int i = 0; i < 16; i++)
+      case_meta[i] = '0;
+    case_meta[0] = 32'(case_control);
+    case_meta[1] = 32'(case_frames);
+    case_meta[5] = 32'hFFFF_FFFF;
+    case_meta[6] = 32'd1;
+    case_meta[8] = 32'(header_length);
+
+    // samples
+    for (line = 0; line < case_lines; line++) begin
+      int frame;
+      int index;
+      int value_re;
+      int value_im;
+      frame = line / frame_length;
+      index = line % frame_length;
+      value_re = 0;
+      value_im = 0;
+      if (frame > 0 && index < header_length) begin
+        value_re = round_shift(taps[frame - 1][0] * chip420(index), 2) / 16;
+        value_im = round_shift(taps[frame - 1][1] * chip420(index), 2) / 16;
+      end
+      if (frame < 2 && index >= header_length) begin
+        value_re = offsets[frame][0];
+        value_im = offsets[frame][1];
+        if ((index - header_length) % 945 == 0) begin
+          value_re += spikes[frame][(index - header_length) / 945][0];
+          value_im += spikes[frame][(index - header_length) / 945][1];
+        end
+      end
+      case_samples[line] = {11'd0, index == 0, 10'(value_re), 10'(value_im)};
+      line_frame[line] = frame;
+      line_index[line] = index;
+    end
+    for (int f = 0; f <= case_frames; f++)
+      frame_start[f] = f < case_frames ? f * frame_length : case_lines;
+
+    // responses and expected symbols
+    for (int f = 0; f < MAX_FRAMES; f++)
+      response_of_frame[f] = f < case_response_count ? f : -1;
+    for (int f = 0; f < 2; f++) begin
+      case_responses[f * RESPONSE_LINES] = 32'(f << 8);
+      for (int k = 0; k < TAPS; k++)
+        case_responses[f * RESPONSE_LINES + 1 + k] = k == 0 ? {16'(taps[f][0]), 16'(taps[f][1])} : 32'h0;
+      for (int k = 0; k < SYMBOLS; k++) begin
+        y_re = k == 0 ? 3780 * offsets[f][0] : 0;
+        y_im = k == 0 ? 3780 * offsets[f][1] : 0;
+        for (int m = 0; m < 4; m++) begin
+          phase = (m * k) % 4;
+          case (phase)
+            0: begin
+              y_re += spikes[f][m][0];
+              y_im += spikes[f][m][1];
+            end
+            1: begin
+              y_re += spikes[f][m][1];
+              y_im -= spikes[f][m][0];
+            end
+            2: begin
+              y_re -= spikes[f][m][0];
+              y_im -= spikes[f][m][1];
+            end
+            default: begin
+              y_re -= spikes[f][m][1];
+              y_im += spikes[f][m][0];
+            end
+          endcase
+        end
+        case_expected[f * SYMBOLS + k] = soft_symbol(y_re, y_im, taps[f][0], taps[f][1]);
+      end
+    end
+  endtask
+
+  // Z beyond the 16-bit range in both parts and both signs, and at its last rounding step
+  task automatic run_saturation();
+    int target;
+    watchdog_cycles = core_cycle + 200000;
+    build_synthetic_case();
+    restart_block(case_control);
+    expect_frames(0, case_blocks);
+    target = frames_received + case_blocks;
+    queue_stream(case_frames);
+    finish_case_stream(case_blocks, target);
+  endtask
+
   initial begin
     clear_stream_marks();
     if (!$value$plusargs("test=%s", test_name))
@@ -1292,17 +1612,33 @@ module tetbury_ce_tb;
     $display("test %s", test_name);
     case (test_name)
       "workload": run_workload();
-      "idle": run_idle();
+      "idle": begin
+        run_idle();
+        run_test_mode();
+      end
       "modes": run_modes();
-      "norefine": run_norefine();
-      "stall": run_stall();
+      "norefine": begin
+        run_norefine();
+        run_saturation();
+      end
+      "stall": begin
+        run_stall();
+        run_no_free_slot();
+      end
       "phase_jump": run_phase_jump();
       "config": run_config();
       "core_reset": run_core_reset();
       "sys_reset": run_sys_reset();
       "realign": run_realign();
       "no_sync": run_no_sync();
-      "drops": run_drops();
+      "drops": begin
+        run_drops();
+        run_writer_cuts();
+      end
+      "test_mode": run_test_mode();
+      "writer_cuts": run_writer_cuts();
+      "no_free_slot": run_no_free_slot();
+      "saturation": run_saturation();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     if (expected_blocks.size() != 0)
