@@ -11,6 +11,34 @@ proc check {name passed detail} {
     }
 }
 
+proc scan_output {net} {
+    foreach bterm [$net getBTerms] {
+        if {[string match scan_out* [$bterm getName]]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# whether a net leads on to a scan input, a lockup latch or a further buffer or inverter of the chain
+proc chain_continues {net} {
+    foreach iterm [$net getITerms] {
+        set master [[[$iterm getInst] getMaster] getName]
+        set pin [[$iterm getMTerm] getName]
+        if {($master eq "sg13g2_sdfrbpq_1" && $pin eq "SCD") || ($master eq "sg13g2_dllrq_1" && $pin eq "D")} {
+            return 1
+        }
+        if {[regexp {^sg13g2_(buf|inv)_} $master] && [$iterm isInputSignal]} {
+            set inst [$iterm getInst]
+            set output [[$inst findITerm [expr {[string match *inv* $master] ? "Y" : "X"}]] getNet]
+            if {[scan_output $output] || [chain_continues $output]} {
+                return 1
+            }
+        }
+    }
+    return 0
+}
+
 proc microns {value} {
     return [ord::dbu_to_microns $value]
 }
@@ -225,6 +253,48 @@ if {[catch {
     }
     check scan_flops [expr {[llength $flops] > 0 && [llength $other] == 0}] \
         "[llength $flops] flops, [llength $other] not sg13g2_sdfrbpq_1 [lrange $other 0 4]"
+
+    # chains, traced from each scan input through buffers, inverters and lockup latches
+    set chained 0
+    for {set index 0} {$index < 8} {incr index} {
+        set net [[$block findBTerm "scan_in\[$index\]"] getNet]
+        set length 0
+        set latches 0
+        set last ""
+        set ended ""
+        while {$ended eq ""} {
+            set next ""
+            foreach iterm [$net getITerms] {
+                set inst [$iterm getInst]
+                set master [[$inst getMaster] getName]
+                set pin [[$iterm getMTerm] getName]
+                if {$master eq "sg13g2_sdfrbpq_1" && $pin eq "SCD"} {
+                    incr length
+                    set last [$inst getName]
+                    set next [[$inst findITerm Q] getNet]
+                } elseif {$master eq "sg13g2_dllrq_1" && $pin eq "D"} {
+                    incr latches
+                    set next [[$inst findITerm Q] getNet]
+                } elseif {[regexp {^sg13g2_(buf|inv)_} $master] && [$iterm isInputSignal]} {
+                    set output [[$inst findITerm [expr {[string match *inv* $master] ? "Y" : "X"}]] getNet]
+                    if {[scan_output $output] || [chain_continues $output]} {
+                        set next $output
+                    }
+                }
+            }
+            if {$next eq ""} {
+                set ended "nothing"
+                foreach bterm [$net getBTerms] {
+                    set ended [$bterm getName]
+                }
+            }
+            set net $next
+        }
+        incr chained $length
+        check chain [expr {$ended eq "scan_out\[$index\]" && $length > 0 && ![string match *meta* $last]}] \
+            "scan_in\[$index\] to $ended through $length flops and $latches lockup latches, last $last"
+    }
+    check chained_flops [expr {$chained == [llength $flops]}] "$chained of [llength $flops] flops on the chains"
 } message]} {
     check readable 0 $message
 }
