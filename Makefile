@@ -13,7 +13,7 @@ ORFS = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk PROJECT=$(
 	NUM_CORES=$(THREADS) WORK_HOME=$(abspath $(BUILD))/orfs RESULTS_DIR=$(abspath $(BUILD))/synth \
 	LOG_DIR=$(abspath $(BUILD))/synth/logs REPORTS_DIR=$(abspath $(BUILD))/synth/reports OBJECTS_DIR=$(abspath $(BUILD))/synth/objects
 
-.PHONY: synth floorplan scan pdn place cts ci clean FORCE
+.PHONY: synth floorplan scan pdn place cts grt route final gds signoff ci clean FORCE
 .DELETE_ON_ERROR:
 
 synth: $(BUILD)/synth/1_synth.odb
@@ -22,6 +22,10 @@ scan: $(BUILD)/scan/scan.odb
 pdn: $(BUILD)/pdn/pdn.odb
 place: $(BUILD)/place/place.odb
 cts: $(BUILD)/cts/cts.odb
+grt: $(BUILD)/grt/grt.odb
+route: $(BUILD)/route/route.odb
+final: $(BUILD)/final/final.odb
+gds: $(BUILD)/final/final.gds
 
 # stage inputs, hashed by content
 SDC = constraints/tetbury_ce.func.sdc constraints/tetbury_ce.shift.sdc
@@ -29,14 +33,20 @@ INPUTS_synth = flow/config.mk $(DESIGN_JSON) $(VERILOG_FILES)
 INPUTS_floorplan = flow/floorplan.tcl flow/corners.tcl $(BUILD)/synth/1_synth.odb
 INPUTS_scan = flow/scan.tcl $(BUILD)/floorplan/floorplan.odb
 INPUTS_pdn = flow/pdn.tcl $(BUILD)/scan/scan.odb
-INPUTS_place = flow/place.tcl flow/corners.tcl flow/slack_log.tcl flow/config.mk $(SDC) $(BUILD)/pdn/pdn.odb
-INPUTS_cts = flow/cts.tcl flow/corners.tcl flow/slack_log.tcl flow/config.mk $(SDC) $(BUILD)/place/place.odb
+INPUTS_place = flow/place.tcl flow/scan_stitch.tcl flow/clock_root.tcl flow/corners.tcl flow/slack_log.tcl flow/config.mk $(SDC) $(BUILD)/pdn/pdn.odb
+INPUTS_cts = flow/cts.tcl flow/cts_shift.tcl flow/cts_hold.tcl flow/clock_balance.tcl flow/clock_root.tcl flow/corners.tcl flow/slack_log.tcl flow/config.mk $(SDC) $(BUILD)/place/place.odb
+INPUTS_grt = flow/grt.tcl flow/supplies.tcl flow/corners.tcl flow/slack_log.tcl flow/config.mk $(SDC) $(BUILD)/cts/cts.odb
+INPUTS_route = flow/route.tcl flow/supplies.tcl $(BUILD)/grt/grt.odb
+INPUTS_final = flow/final.tcl flow/corners.tcl flow/slack_log.tcl flow/config.mk $(SDC) $(BUILD)/route/route.odb
 
 $(BUILD)/floorplan/inputs.sha: $(BUILD)/synth/1_synth.odb
 $(BUILD)/scan/inputs.sha: $(BUILD)/floorplan/floorplan.odb
 $(BUILD)/pdn/inputs.sha: $(BUILD)/scan/scan.odb
 $(BUILD)/place/inputs.sha: $(BUILD)/pdn/pdn.odb
 $(BUILD)/cts/inputs.sha: $(BUILD)/place/place.odb
+$(BUILD)/grt/inputs.sha: $(BUILD)/cts/cts.odb
+$(BUILD)/route/inputs.sha: $(BUILD)/grt/grt.odb
+$(BUILD)/final/inputs.sha: $(BUILD)/route/route.odb
 
 # a stamp is rewritten only when the hashes differ, so its date moves only then
 $(BUILD)/%/inputs.sha: FORCE
@@ -62,17 +72,57 @@ $(BUILD)/pdn/pdn.odb: $(BUILD)/pdn/inputs.sha
 $(BUILD)/place/place.odb: $(BUILD)/place/inputs.sha
 	$(RUN)
 
+# the tree and setup repair in func, hold repair in shift, then hold and setup again in func, each in a
+# session of its own because the two modes' constraints can't replace each other
 $(BUILD)/cts/cts.odb: $(BUILD)/cts/inputs.sha
+	$(OPENROAD) flow/cts.tcl 2>&1 | tee $(@D)/cts.log
+	$(OPENROAD) flow/cts_shift.tcl 2>&1 | tee $(@D)/cts_shift.log
+	$(OPENROAD) flow/cts_hold.tcl 2>&1 | tee $(@D)/cts_hold.log
+
+$(BUILD)/grt/grt.odb: $(BUILD)/grt/inputs.sha
 	$(RUN)
+
+$(BUILD)/route/route.odb: $(BUILD)/route/inputs.sha
+	$(RUN)
+
+$(BUILD)/final/final.odb: $(BUILD)/final/inputs.sha
+	$(RUN)
+
+# GDS from the final DEF, with the cells' and macros' layouts merged in
+PLATFORM_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2
+GDS_INPUTS = $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(foreach macro,$(MACROS),$(SRAM_DIR)/gds/$(macro).gds)
+
+$(BUILD)/final/final.gds: $(BUILD)/final/final.odb
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/sg13g2.lyt \
+		--output $(BUILD)/final/klayout.lyt --reference-dir $(BUILD)/final --map-files $(PLATFORM_DIR)/sg13g2.map \
+		--lef-files $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(ADDITIONAL_LEFS)
+	klayout -zz -rd design_name=$(DESIGN_NAME) -rd in_def=$(BUILD)/final/final.def -rd in_files="$(GDS_INPUTS)" \
+		-rd seal_file="" -rd out_file=$@ -rd tech_file=$(BUILD)/final/klayout.lyt \
+		-rd layer_map=$(PLATFORM_DIR)/sg13g2.map -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(BUILD)/final/gds.log
 
 clean:
 	rm -rf $(BUILD)
+
+# The whole sign-off: every stage to GDS, the command, and the project's own scripts. Every part runs
+# even when an earlier one fails.
+OWN = build/own
+signoff: gds
+	mkdir -p $(OWN)
+	status=0; \
+	$(SIGNOFF) --out build/signoff/tetbury_ce || status=1; \
+	python3 scripts/scan_shift.py $(BUILD)/final/final.v $(OWN)/scan_shift || status=1; \
+	python3 scripts/reset_check.py $(OWN)/reset_check || status=1; \
+	python3 scripts/idle_power.py --netlist $(BUILD)/final/final.v --spef $(BUILD)/final/final.spef \
+		--build $(OWN)/idle_power || status=1; \
+	BUILD=$(BUILD) $(OPENROAD) scripts/clock_report.tcl || status=1; \
+	BUILD=$(BUILD) $(OPENROAD) scripts/check_floorplan.tcl || status=1; \
+	exit $$status
 
 # the test command: function checks, the model, the flow through placement and its early checks
 SIGNOFF = signoff run signoff/tetbury_ce.toml
 
 ci:
-	$(SIGNOFF) --only lock,design,bench,mutants --out build/signoff/ci-function
+	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff/ci-function
 	python3 model/check_model.py
 	$(MAKE) place
 	$(SIGNOFF) --early $(BUILD)/place/place.odb --out build/signoff/ci-early

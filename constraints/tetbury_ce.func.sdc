@@ -74,15 +74,22 @@ set outside [at_mean_arrival clk_core]
 set_input_delay {*}$outside -max 5.0 [get_ports div_sync]
 set_input_delay {*}$outside -min 0.0 [get_ports div_sync]
 
-# test ports, a quarter of the test clock
+# test ports, a quarter of the test clock; the last chain runs on clk_sys
 set outside [at_mean_arrival clk_core]
 set test_budget [expr {0.25 * [get_property [get_clocks clk_core] period]}]
-set scan_inputs [get_ports scan_* -filter "direction == input"]
-set scan_outputs [get_ports scan_* -filter "direction == output"]
+set scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
 set_input_delay {*}$outside -max $test_budget $scan_inputs
 set_input_delay {*}$outside -min 0.0 $scan_inputs
 set_output_delay {*}$outside -max $test_budget $scan_outputs
 set_output_delay {*}$outside -min 0.0 $scan_outputs
+
+set outside [at_mean_arrival clk_sys]
+set test_budget [expr {0.25 * [get_property [get_clocks clk_sys] period]}]
+set_input_delay {*}$outside -max $test_budget [get_ports {scan_in[7]}]
+set_input_delay {*}$outside -min 0.0 [get_ports {scan_in[7]}]
+set_output_delay {*}$outside -max $test_budget [get_ports {scan_out[7]}]
+set_output_delay {*}$outside -min 0.0 [get_ports {scan_out[7]}]
 
 # register port handshake
 # The request crosses into clk_core through a two-flop synchronizer, and the address, write flag and

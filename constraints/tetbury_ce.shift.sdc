@@ -35,8 +35,10 @@ set_load 0.020 [all_outputs]
 # ports on the clk_core tree, a quarter of the test clock each way
 set test_budget [expr {0.25 * [get_property [get_clocks clk_core] period]}]
 set outside [at_mean_arrival clk_core]
-set core_inputs [get_ports {syn_* dmp_* div_sync rst_core_n test_mode scan_*} -filter "direction == input"]
-set core_outputs [get_ports {dmp_* scan_*} -filter "direction == output"]
+set core_inputs [get_ports {syn_* dmp_* div_sync rst_core_n test_mode scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3]
+    scan_in[4] scan_in[5] scan_in[6]} -filter "direction == input"]
+set core_outputs [get_ports {dmp_* scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]} \
+    -filter "direction == output"]
 set_input_delay {*}$outside -max $test_budget $core_inputs
 set_input_delay {*}$outside -min 0.0 $core_inputs
 set_output_delay {*}$outside -max $test_budget $core_outputs
@@ -45,8 +47,8 @@ set_output_delay {*}$outside -min 0.0 $core_outputs
 # ports on the clk_sys tree
 set test_budget [expr {0.25 * [get_property [get_clocks clk_sys] period]}]
 set outside [at_mean_arrival clk_sys]
-set sys_inputs [get_ports {reg_* rst_sys_n} -filter "direction == input"]
-set sys_outputs [get_ports reg_* -filter "direction == output"]
+set sys_inputs [get_ports {reg_* rst_sys_n scan_in[7]} -filter "direction == input"]
+set sys_outputs [get_ports {reg_* scan_out[7]} -filter "direction == output"]
 set_input_delay {*}$outside -max $test_budget $sys_inputs
 set_input_delay {*}$outside -min 0.0 $sys_inputs
 set_output_delay {*}$outside -max $test_budget $sys_outputs

@@ -517,6 +517,27 @@ registers that drive them, within the domain skew limit. In shift the bypass ski
 clock-to-output delay, so hold across the former crossings is repaired in that mode too, while the
 skew limits are judged in func.
 
+The trees are built by the tree builder under the library's fanout limit of 8, with clusters of at
+most 8 sinks and repeaters 200 um apart, and then finished by the flow as follows.
+
+1. Each bypass multiplexer drives one sg13g2_buf_8 placed beside it. Left to drive its tree, the
+   multiplexer is cloned by the builder's net repair, and a clone carries no generated clock.
+2. The divider's two clock registers are moved from the core tree's leaves to a buffer of their own
+   at the clk_core pin, the early tap. Built as one tree, the divided clocks reach their registers
+   a whole core tree late (about 8 ns).
+3. Delay cells are put on the early tap until the nearer divided tree lands within 0.15 ns of the
+   mean arrival of the clk_core registers. The tap is kept no earlier than needed, because
+   ``div_sync``, which arrives up to 5 ns after the mean clock arrival, reaches the divider's clock
+   registers through the next-count logic.
+4. The builder finds no timing path to the divided domains' reset synchronizers and leaves them,
+   with a few other registers, on the tree's root, about 2 ns early. Every register more than
+   0.3 ns ahead of its domain's mean gets delay cells of its own.
+5. Delay cells between each multiplexer and its tree bring each divided mean to within 0.05 ns of
+   the core mean.
+
+Setup is then repaired in func, hold in shift and then in func, each mode in an OpenROAD session of
+its own, because the two modes' constraints can't replace each other in one session.
+
 Power
 =====
 
@@ -568,6 +589,35 @@ synchronizer's first stage. In shift, ``test_mode`` selects clk_core at both byp
 clock gates are transparent, and each domain's reset comes straight from its port. Shift runs at
 25 MHz. The SRAMs are not scanned. The RTL carries the scan ports, with ``scan_out`` tied low until
 the chains are inserted.
+
+The chains are stitched after global placement. The clk_core flops are split into six strips of
+equal count from west to east, and each chain runs north through the west half of its strip and
+back south through the east half in 20 um bands, so that both of its ends lie near the scan pins at
+the south edge. The clk_half flops come first in chain 6, then a lockup latch transparent while
+clk_half is low, then the clk_qtr flops. Each scan input and output has a buffer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Clock
+     - Flops
+     - Lockup latches
+   * - 0 to 5
+     - clk_core
+     - 2,939 or 2,940
+     - 0
+   * - 6
+     - clk_half, then clk_qtr
+     - 562
+     - 1
+   * - 7
+     - clk_sys
+     - 50
+     - 0
+
+In func the ports of chains 0 to 6 are budgeted against clk_core and those of chain 7 against
+clk_sys, a quarter of the period each way.
 
 Reference model
 ===============

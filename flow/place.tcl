@@ -1,5 +1,7 @@
 source flow/corners.tcl
 source flow/slack_log.tcl
+source flow/clock_root.tcl
+source flow/scan_stitch.tcl
 read_db $::env(BUILD)/pdn/pdn.odb
 read_sdc constraints/tetbury_ce.func.sdc
 source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
@@ -23,6 +25,9 @@ repair_design -pre_placement
 # Timing-driven placement stops in the resizer (RSZ-2008) on this netlist, so timing is repaired
 # after the placer.
 global_placement -density 0.5
+
+# scan chains by location, once the flops have their places
+stitch_scan_chains $::env(BUILD)/place/chains.log
 
 estimate_parasitics -placement
 repair_design

@@ -53,3 +53,9 @@ reason = "scan flops and chains are inserted after synthesis; the RTL ties scan_
 [[mutants.keep]]
 module = "clock_reset"
 reason = "the divider's clock registers use blocking assignments so that in zero-delay simulation the divided clocks rise before any clk_core register updates, as in silicon; Yosys's reading of the RTL loses that order"
+
+# lockup latches
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latch where the clk_half and clk_qtr scan chain passes from the clk_half tree to the clk_qtr tree"
