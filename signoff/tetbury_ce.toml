@@ -59,3 +59,9 @@ reason = "the divider's clock registers use blocking assignments so that in zero
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latch where the clk_half and clk_qtr scan chain passes from the clk_half tree to the clk_qtr tree"
+
+# power on the sustained workload, over the frames it measures
+[power]
+workload = "test=workload"
+from_ns = "load_start_ns"
+to_ns = "load_end_ns"
