@@ -13,7 +13,7 @@ ORFS = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk PROJECT=$(
 	NUM_CORES=$(THREADS) WORK_HOME=$(abspath $(BUILD))/orfs RESULTS_DIR=$(abspath $(BUILD))/synth \
 	LOG_DIR=$(abspath $(BUILD))/synth/logs REPORTS_DIR=$(abspath $(BUILD))/synth/reports OBJECTS_DIR=$(abspath $(BUILD))/synth/objects
 
-.PHONY: synth floorplan scan pdn place cts grt route final gds signoff ci clean FORCE
+.PHONY: synth floorplan scan pdn place cts grt route eco final gds signoff ci clean FORCE
 .DELETE_ON_ERROR:
 
 synth: $(BUILD)/synth/1_synth.odb
@@ -24,6 +24,7 @@ place: $(BUILD)/place/place.odb
 cts: $(BUILD)/cts/cts.odb
 grt: $(BUILD)/grt/grt.odb
 route: $(BUILD)/route/route.odb
+eco: $(BUILD)/eco/eco.odb
 final: $(BUILD)/final/final.odb
 gds: $(BUILD)/final/final.gds
 
@@ -37,6 +38,7 @@ INPUTS_place = flow/place.tcl flow/scan_stitch.tcl flow/clock_root.tcl flow/corn
 INPUTS_cts = flow/cts.tcl flow/cts_shift.tcl flow/cts_hold.tcl flow/clock_balance.tcl flow/clock_root.tcl flow/corners.tcl flow/slack_log.tcl flow/config.mk $(SDC) $(BUILD)/place/place.odb
 INPUTS_grt = flow/grt.tcl flow/supplies.tcl flow/corners.tcl flow/slack_log.tcl flow/config.mk $(SDC) $(BUILD)/cts/cts.odb
 INPUTS_route = flow/route.tcl flow/supplies.tcl $(BUILD)/grt/grt.odb
+INPUTS_eco = flow/eco.tcl flow/supplies.tcl flow/corners.tcl flow/slack_log.tcl flow/config.mk $(SDC) $(BUILD)/route/route.odb
 INPUTS_final = flow/final.tcl flow/corners.tcl flow/slack_log.tcl flow/config.mk $(SDC) $(BUILD)/route/route.odb
 
 $(BUILD)/floorplan/inputs.sha: $(BUILD)/synth/1_synth.odb
@@ -46,6 +48,7 @@ $(BUILD)/place/inputs.sha: $(BUILD)/pdn/pdn.odb
 $(BUILD)/cts/inputs.sha: $(BUILD)/place/place.odb
 $(BUILD)/grt/inputs.sha: $(BUILD)/cts/cts.odb
 $(BUILD)/route/inputs.sha: $(BUILD)/grt/grt.odb
+$(BUILD)/eco/inputs.sha: $(BUILD)/route/route.odb
 $(BUILD)/final/inputs.sha: $(BUILD)/route/route.odb
 
 # a stamp is rewritten only when the hashes differ, so its date moves only then
@@ -85,10 +88,16 @@ $(BUILD)/grt/grt.odb: $(BUILD)/grt/inputs.sha
 $(BUILD)/route/route.odb: $(BUILD)/route/inputs.sha
 	$(RUN)
 
+# the last setup, hold and antenna misses, repaired on the routed database with the extracted wires;
+# the final views are not yet taken from it
+$(BUILD)/eco/eco.odb: $(BUILD)/eco/inputs.sha
+	$(RUN)
+
 $(BUILD)/final/final.odb: $(BUILD)/final/inputs.sha
 	$(RUN)
 
-# GDS from the final DEF, with the cells' and macros' layouts merged in
+# GDS from the final DEF, with the cells' and macros' layouts merged in. The SRAM LEFs also define
+# bit-cell kit cells that no design instantiates and that have no layout of their own.
 PLATFORM_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2
 GDS_INPUTS = $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(foreach macro,$(MACROS),$(SRAM_DIR)/gds/$(macro).gds)
 
@@ -96,7 +105,7 @@ $(BUILD)/final/final.gds: $(BUILD)/final/final.odb
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/sg13g2.lyt \
 		--output $(BUILD)/final/klayout.lyt --reference-dir $(BUILD)/final --map-files $(PLATFORM_DIR)/sg13g2.map \
 		--lef-files $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(ADDITIONAL_LEFS)
-	klayout -zz -rd design_name=$(DESIGN_NAME) -rd in_def=$(BUILD)/final/final.def -rd in_files="$(GDS_INPUTS)" \
+	GDS_ALLOW_EMPTY='RM_IHPSG13_1P_BITKIT_16x2_.*' klayout -zz -rd design_name=$(DESIGN_NAME) -rd in_def=$(BUILD)/final/final.def -rd in_files="$(GDS_INPUTS)" \
 		-rd seal_file="" -rd out_file=$@ -rd tech_file=$(BUILD)/final/klayout.lyt \
 		-rd layer_map=$(PLATFORM_DIR)/sg13g2.map -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(BUILD)/final/gds.log
 

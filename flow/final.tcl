@@ -3,6 +3,18 @@ source flow/slack_log.tcl
 read_db $::env(BUILD)/route/route.odb
 set final $::env(BUILD)/final
 
+# Verilog can't hold a net and a cell of one name, and the resizer's numbered names can meet, so such
+# nets are renamed.
+set block [ord::get_db_block]
+set renamed 0
+foreach net [$block getNets] {
+    if {[$block findInst [$net getName]] ne "NULL"} {
+        $net rename "[$net getName]_net"
+        incr renamed
+    }
+}
+puts "renamed $renamed nets that shared a cell's name"
+
 # views, written ahead of extraction, which drops the router's patches
 write_db $final/final.odb
 write_def $final/final.def
@@ -13,8 +25,12 @@ write_verilog -include_pwr_gnd $final/final_pg.v
 set ::clock_tree_built 1
 read_sdc constraints/tetbury_ce.func.sdc
 source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
 write_spef $final/final.spef
+foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $final/final.spef
+}
 set report $final/timing.rpt
 report_checks -path_delay max -corner slow -group_path_count 1 -digits 3 > $report
 report_checks -path_delay min -corner fast -group_path_count 1 -digits 3 >> $report

@@ -1,0 +1,77 @@
+source flow/corners.tcl
+source flow/slack_log.tcl
+read_db $::env(BUILD)/route/route.odb
+set ::clock_tree_built 1
+read_sdc constraints/tetbury_ce.func.sdc
+source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+set_dont_use $::env(DONT_USE_CELLS)
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+set block [ord::get_db_block]
+
+# timing from the routed wires, the one extraction read into both corners
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
+write_spef $::env(BUILD)/eco/route.spef
+foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $::env(BUILD)/eco/route.spef
+}
+write_slack_log $::env(BUILD)/eco/before.log
+
+# every cell's master and place, to find the nets that the repair touches
+set cells [dict create]
+foreach inst [$block getInsts] {
+    dict set cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+
+remove_fillers
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4 0.15
+set_global_routing_layer_adjustment Metal5 0.15
+global_route -start_incremental
+repair_design
+repair_timing -setup -repair_tns 100
+repair_timing -hold -hold_margin 0.02
+detailed_placement
+
+# The router keeps a net's old wires, so the nets of every new, resized or moved cell lose theirs.
+set touched [dict create]
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $cells $name] && [dict get $cells $name] eq
+        [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+            dict set touched [$net getName] $net
+        }
+    }
+}
+dict for {name net} $touched {
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
+# A few nets whose old guides don't cover their moved pins leave local overflow for the detailed router.
+global_route -end_incremental -allow_congestion
+detailed_route -output_drc $::env(BUILD)/eco/drc.rpt -verbose 1
+
+# Antenna repair on the routed wires, which global routing only estimated. Each round reroutes.
+for {set round 0} {$round < 3 && [check_antennas] > 0} {incr round} {
+    repair_antennas -iterations 5 -ratio_margin 30
+    detailed_route -output_drc $::env(BUILD)/eco/drc.rpt -verbose 1
+}
+
+filler_placement {sg13g2_fill_1 sg13g2_fill_2}
+source flow/supplies.tcl
+check_placement -verbose
+check_antennas -report_file $::env(BUILD)/eco/antenna.rpt
+
+write_db $::env(BUILD)/eco/eco.odb
+
+set log [open $::env(BUILD)/eco/sizes.log w]
+puts $log [format "nets rerouted         %6d" [dict size $touched]]
+puts $log [format "antenna rounds        %6d" $round]
+close $log
