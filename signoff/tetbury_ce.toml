@@ -31,16 +31,31 @@ name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
 
 # crossings
 [[crossing]]
-scheme = "synchroniser"
-from = ["reg_req"]
-modes = ["func"]
-reason = "the register request crosses from clk_sys into clk_core through a two-flop synchroniser"
-
-[[crossing]]
 scheme = "reset"
 from = ["rst_core_n", "rst_sys_n"]
 modes = ["func"]
 reason = "asynchronous resets, released through a synchroniser in each domain"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n", "rst_sys_n"]
+modes = ["shift"]
+reason = "in test mode every reset comes straight from its port through the bypass multiplexers, and shift holds both resets inactive"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_register_port.sys_req", "u_register_port.core_ack"]
+reason = "the register request and its acknowledge each cross through a two-flop synchroniser"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_clock_reset.u_core_sync.q", "u_clock_reset.u_sys_sync.q"]
+reason = "each side of the register port learns through a two-flop synchroniser that the other side is out of reset"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_register_port.host_addr", "u_register_port.host_wdata", "u_register_port.host_write", "u_register_port.read_data"]
+reason = "the handshake holds the address, write flag and data, and the read data, from the request until the synchronised acknowledge; the other side loads them on its synchronised edge"
 
 # scan
 [[inserted]]
