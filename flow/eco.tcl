@@ -49,6 +49,24 @@ foreach inst [$block getInsts] {
         }
     }
 }
+# The router can't read back its own jogs to off-grid pins (DRT-1010, a non-orthogonal wire), so
+# every net on a macro pin or a port is routed again too.
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set touched [$net getName] $net
+    }
+}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+                dict set touched [$net getName] $net
+            }
+        }
+    }
+}
 dict for {name net} $touched {
     if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
