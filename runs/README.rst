@@ -3,9 +3,9 @@ Runs
 ====
 
 Each row is one run of the flow or of the sign-off checks. Records of the runs that decided something
-are beside this file. layout.png is the placement picture of run place-3
-(build/tetbury_ce/place/place.png, written by flow/place.tcl) scaled to 640 pixels with ImageMagick
-(``convert place.png -resize 640x -colors 32 PNG8:layout.png``).
+are beside this file. layout.png is the routed picture of run final-5
+(build/tetbury_ce/final/final.png, written by flow/final.tcl) scaled to 640 pixels with ImageMagick
+(``convert final.png -resize 640x -colors 32 PNG8:layout.png``).
 
 .. list-table::
    :header-rows: 1
@@ -130,3 +130,163 @@ are beside this file. layout.png is the placement picture of run place-3
      - not routed
      - bench 16 of 16; mutants 26 of 30 and 15 of 20; placement identical to place-3
      - mutants.rst
+   * - place-4
+     - working tree of 21:39 (scan stitching, commit 661d22d without the clk_sys scan ports)
+     - placement with scan chains
+     - -3.804 ns (chain 7's ports timed against clk_core)
+     - not read
+     - -0.061 ns (not repaired)
+     - not routed
+     - not routed
+     - eight chains, 18,247 flops
+     - clock_tree_designed.rst
+   * - place-5
+     - commit 661d22d
+     - placement with scan chains
+     - -0.067 ns
+     - not read
+     - -0.061 ns (not repaired)
+     - not routed
+     - not routed
+     - eight chains; shift simulation passes
+     - clock_tree_designed.rst
+   * - cts-2
+     - working tree of 21:55, on place-4
+     - clock tree, early tap
+     - -0.67 ns at the start of repair (div_sync to the divider)
+     -
+     -
+     - not routed
+     - not routed
+     - stopped at the shift constraints
+     - clock_tree_designed.rst
+   * - cts-3
+     - working tree of 22:17
+     - clock tree
+     -
+     -
+     -
+     - not routed
+     - not routed
+     - stopped three times (clone, dont_touch, shift constraints)
+     - clock_tree_designed.rst
+   * - cts-4
+     - working tree of 22:57
+     - clock tree and repair
+     - -0.056 ns
+     - -0.176 ns
+     - +0.030 ns
+     - not routed
+     - not routed
+     - four divided registers 2 ns early
+     - clock_tree_designed.rst
+   * - cts-5
+     - commit 661d22d
+     - clock tree and repair
+     - -0.056 ns
+     - -0.176 ns
+     - +0.030 ns
+     - not routed
+     - not routed
+     - crossing skew 0.30 ns; insertion 5.04, 4.69, 5.49 ns
+     - clock_tree_designed.rst
+   * - grt-4
+     - working tree of 23:16, on cts-4
+     - global route and antenna repair
+     - -0.411 ns
+     - not read
+     - -0.189 ns
+     - 0
+     - not routed
+     - 3,320 diodes at macro pins, 0 antenna violations after 4 rounds
+     - routing_first.rst
+   * - grt-5
+     - commit 661d22d
+     - global route and antenna repair
+     - -0.085 ns (clk_half -0.262, clk_qtr -0.231)
+     - not read
+     - -0.136 ns
+     - 0
+     - not routed
+     - 3,320 diodes at macro pins, 587 more from repair, 0 antenna violations
+     - routing_first.rst
+   * - route-5
+     - commit 661d22d
+     - detailed route with fill
+     -
+     -
+     -
+     - 0
+     - 0 after 7 passes (35,493 after the first)
+     - 10.75 m of wire, 1.06 million vias, 55 antenna nets, 37 min on 8 threads
+     - routing_first.rst
+   * - final-5
+     - commit b3a9319
+     - final views, extraction, GDS
+     - -0.191 ns
+     - -0.261 ns
+     - -0.111 ns
+     - 0
+     - 0
+     - 5.00 mm2 of cells and macros, 62% of the core; 353 pins over the slew limit
+     - routing_first.rst
+   * - eco-5
+     - commit b3a9319, eco.tcl before its congestion fix
+     - ECO on the routed database
+     -
+     -
+     -
+     - congestion (GRT-0116)
+     -
+     - 78 hold buffers, then stopped in incremental global routing
+     - routing_first.rst
+   * - eco-6
+     - commit b3a9319
+     - ECO on the routed database
+     -
+     -
+     -
+     -
+     - stopped (DRT-1010)
+     - 208 buffers for slew, 371 hold buffers, then stopped at non-orthogonal wires
+     - routing_first.rst
+   * - gatesim-1
+     - commit 661d22d
+     - gate-level simulation of the synthesized netlist
+     -
+     -
+     -
+     -
+     -
+     - 1 of 13 runs pass (idle); the RTL with the divider written non-blocking fails the same way
+     - gatesim_first.rst
+   * - ci-3
+     - commit 79559ba, clean clone
+     - lock, design, bench, coverage, mutants, model check, placement, early sign-off, floorplan and chain check
+     - -0.067 ns
+     -
+     - -0.061 ns (not repaired)
+     - not routed
+     - not routed
+     - 29 min 51 s; coverage 95.4% and 90.3%; mutants 26 of 30 and 15 of 20; placement identical to place-5
+     - clock_tree_designed.rst
+   * - own-1
+     - commit 5d779c6, on final-5
+     - the project's own checks
+     -
+     -
+     -
+     -
+     -
+     - scan shift passes (8 chains); reset check passes; clock report fails (insertion, skew); idle power 5.06% of the workload
+     - signoff_first.rst
+   * - eco-7
+     - commit 8df0371, trial on the database of eco-6 before its detailed route
+     - incremental detailed route
+     -
+     -
+     -
+     -
+     - 1,430,888 after the first pass, stopped
+     - 2,608 macro and port nets routed again; no DRT-1010
+     - routing_first.rst

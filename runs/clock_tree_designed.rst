@@ -1,0 +1,107 @@
+===========================================
+Scan stitching and the designed clock tree
+===========================================
+
+Scan chains
+===========
+
+Run place-4 stitched the eight chains after global placement and budgeted every scan port against
+clk_core, as the functional constraints then did. Chain 7 runs on clk_sys, so its two ports were
+timed between unrelated clocks:
+
+.. code-block:: text
+
+   Endpoint: scan_out[7] (output port clocked by clk_core)
+      -3.350   slack (VIOLATED)
+   Startpoint: scan_in[7] (input port clocked by clk_core)
+      -3.804   slack (VIOLATED)
+
+The ports of chain 7 are now budgeted against clk_sys in both modes, a quarter of the period each
+way. Run place-5 then met them, and clk_core's setup at the slow corner moved from +0.009 ns
+(place-3, no chains) to -0.067 ns. The floorplan check traces all eight chains from ``scan_in`` to
+``scan_out`` (18,247 of 18,247 flops), and fails on a database with one chain cut (chain 3 then
+reaches nothing after one flop). The scan shift simulation passed on the netlist of place-5 in
+100 s.
+
+Clock tree
+==========
+
+Run cts-2 built the stock tree on the database of place-4 and then moved the divider's two clock
+registers to a buffer at the clk_core pin. The divided trees came from 8.2 ns to 4.0 ns, and delay
+cells at the two bypass multiplexers landed them on the core mean (4.7 ns). Setup repair then started
+from -0.67 ns at ``u_clock_reset/qtr_clock/D``: ``div_sync`` arrives 5 ns after the mean clock
+arrival and now met a capture edge 4.2 ns early. The delay cells therefore go on the early tap first,
+which leaves ``div_sync`` more time, and only the rest at the multiplexers.
+
+Run cts-3 took the repeaters from 100 um to 200 um apart and stopped three times:
+
+.. code-block:: text
+
+   Error: cts.tcl, 19 key "clone_1_u_clock_reset/u_half_mux" not known in dictionary
+   [ERROR ODB-0370] Attempt to disconnect term A1 of dont_touch instance u_clock_reset/u_qtr_mux
+   Error: tetbury_ce.shift.sdc, 42 syn_cir_first already has an input delay with a reference pin,
+   which OpenSTA can't replace or unset
+
+The builder's net repair cloned the clk_half multiplexer, and a clone carries no generated clock.
+Marking the multiplexers dont_touch stops the builder, which moves their clk_core inputs, so each
+multiplexer now drives one sg13g2_buf_8 beside it instead. The shift constraints can't be read over
+the functional ones, so hold repair in shift runs in an OpenROAD session of its own.
+
+Run cts-4 ran the whole stage. The tree as built left four divided registers, the two reset
+synchronizers among them, on the root buffer about 2 ns ahead of their domains, where the builder
+reports no timing path (CTS-0179). Run cts-5 gives every register more than 0.3 ns ahead of its
+domain's mean delay cells of its own. Its landing log:
+
+.. code-block:: text
+
+   tree as built
+     clk_core   17635 sinks  min  4.000  mean  4.527  max  5.004 ns
+     clk_half     290 sinks  min  5.274  mean  7.553  max  7.586 ns
+     clk_qtr      272 sinks  min  5.359  mean  7.094  max  7.520 ns
+   divider on the early tap
+     clk_half     290 sinks  min  1.303  mean  3.582  max  3.615 ns
+     clk_qtr      272 sinks  min  1.358  mean  3.093  max  3.518 ns
+     clk_half lands -0.148 ns before the core mean
+     clk_qtr lands -0.149 ns before the core mean
+
+Hold repair added 2,791 buffers in shift (mostly flop-to-flop scan paths across gated branches) and
+415 more in func.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (clock report, placement parasitics)
+     - Limit
+     - cts-1
+     - cts-5
+   * - insertion, clk_core
+     - 3.0 ns
+     - 4.7 ns
+     - 5.04 ns
+   * - insertion, clk_half and clk_qtr
+     - 3.6 ns
+     - 8.0 ns
+     - 4.69 and 5.49 ns
+   * - skew, clk_core, clk_half, clk_qtr
+     - 0.5 ns
+     - not measured
+     - 0.95, 0.25, 1.13 ns
+   * - crossing skew, 514 register pairs
+     - 0.6 ns
+     - about 3.5 ns
+     - 0.30 ns
+   * - setup, slow corner
+     - 0 ns
+     - +0.003 ns
+     - -0.056 ns (TNS -0.176 ns)
+   * - hold, fast corner
+     - 0 ns
+     - -3.728 ns
+     - +0.030 ns
+
+The crossings now meet their skew limit and hold is repaired, but the insertion delays and the
+skew within clk_core and clk_qtr do not meet the targets. The core tree passes through the root
+clock gate (0.57 ns on sg13g2_slgcp_1, the only size the library offers) and, in the transform
+engine, a second gate with a tree of its own, and the builder pads the shallower branches with about
+170 delay buffers to balance them. Meeting 3.0 ns needs a trunk built by hand from the south hub,
+with the local gates' subtrees kept to one level, which is not done.

@@ -1,0 +1,78 @@
+=============
+First routing
+=============
+
+Run grt-4 was a trial of the global-routing stage on the database of cts-4. Before routing, the
+stage puts an antenna diode beside each macro input and beside each gate that a macro drives (3,320
+diodes), because the SRAM abstracts carry no antenna figures. With the layer adjustments of 0.65 on
+Metal2, 0.5 on Metal3 and 0.15 above, global routing cleared its overflow in 14 extra iterations
+(2 min 47 s) and four rounds of antenna repair left no violation. Run grt-5 repeated this on the
+database of cts-5:
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   Metal2          495073        279264           56.41%             0 /  0 /  0
+   Metal3          931719        526686           56.53%             0 /  0 /  0
+   Metal4         1260402        373493           29.63%             0 /  0 /  0
+   Metal5         1579613        295636           18.72%             0 /  0 /  0
+   [INFO GRT-0012] Found 0 antenna violations.
+
+Run route-5 placed the fill (sg13g2_fill_1 and sg13g2_fill_2, no decap) and routed in 37 minutes on
+eight threads, from 35,493 violations after the first pass to none after the seventh. The wires are
+10.75 m long on Metal2 to Metal5, with 1.06 million vias. check_antennas then found 55 nets over
+their ratio, which global routing had estimated below it.
+
+Run final-5 wrote the views, extracted the wires with the kit's OpenRCX rules and timed both
+corners. Three nets named by the clock landing had the names of cells that another insertion had
+numbered, which Yosys can't read back, so the final stage now renames any net that shares a cell's
+name.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - grt-5 (global-route parasitics)
+     - final-5 (extracted)
+   * - setup, slow corner
+     - -0.085 ns clk_core, -0.262 ns clk_half, -0.231 ns clk_qtr
+     - -0.191 ns clk_core (TNS -0.261 ns), clk_half and clk_qtr met
+   * - hold, fast corner
+     - -0.136 ns
+     - -0.111 ns (``u_spill_convolver/u_copy/write_data[2]`` to ``u_ws1``)
+   * - slew, capacitance
+     - not read
+     - 353 pins over the slew limit (worst 4.87 ns against 2.51 ns), a few over capacitance
+   * - clock insertion, clk_core, clk_half, clk_qtr
+     -
+     - 4.75, 4.79, 4.41 ns (limits 3.0 and 3.6 ns)
+   * - skew, clk_core, clk_half, clk_qtr
+     -
+     - 0.74, 0.52, 0.34 ns (limit 0.5 ns)
+   * - crossing skew
+     -
+     - 0.57 ns (limit 0.6 ns)
+   * - area of cells and macros
+     -
+     - 5.00 mm2, 62% of the core
+
+The slew misses are long nets between the transform engine and the memory steering, whose detours
+the placement's estimate did not foresee. The ECO stage (flow/eco.tcl) repairs slew, setup, hold and
+antennas on the routed database with the extracted wires, reroutes only the nets that it touches
+and repeats antenna repair on the routed wires. Its first run, eco-5, stopped when incremental
+global routing reported congestion (GRT-0116) around nets whose old guides did not cover their
+moved pins. Its second run, eco-6, got through the repair (208 buffers for slew and capacitance, 371
+for hold) and stopped as the detailed router read the old wires back:
+
+.. code-block:: text
+
+   [ERROR DRT-1010] Unsupported non-orthogonal wire begin=(714.72, 359.01) end=(715.2, 401.52),
+   layer Metal2 on net net2074
+
+The nets named were tie nets on SRAM pins, then port nets at the die's edge: the router's own jogs to
+off-grid pins, in nets that the ECO had not touched. The stage now routes every net on a macro pin
+or a port again. Trial eco-7 on the database of eco-6 passed that point, but the first pass of the
+incremental route ended with 1,430,888 violations, against 35,493 for the whole first route, so the
+trial was stopped. Cells moved by the legalizer sit under wires that were kept. The next attempt
+destroys every signal wire and keeps only the global guides, at the cost of a full detailed route
+(37 minutes here). The final views are not yet taken from the ECO stage.
