@@ -525,15 +525,16 @@ most 8 sinks and repeaters 200 um apart, and then finished by the flow as follow
 2. The divider's two clock registers are moved from the core tree's leaves to a buffer of their own
    at the clk_core pin, the early tap. Built as one tree, the divided clocks reach their registers
    a whole core tree late (about 8 ns).
-3. Delay cells are put on the early tap until the nearer divided tree lands within 0.15 ns of the
-   mean arrival of the clk_core registers. The tap is kept no earlier than needed, because
+3. Delay cells are put on the early tap until the earlier divided tree lands no more than 0.15 ns
+   ahead of the mean arrival of the clk_core registers. The tap is kept no earlier than needed, because
    ``div_sync``, which arrives up to 5 ns after the mean clock arrival, reaches the divider's clock
    registers through the next-count logic.
 4. The builder finds no timing path to the divided domains' reset synchronizers and leaves them,
    with a few other registers, on the tree's root, about 2 ns early. Every register more than
    0.3 ns ahead of its domain's mean gets delay cells of its own.
-5. Delay cells between each multiplexer and its tree bring each divided mean to within 0.05 ns of
-   the core mean.
+5. Delay cells between each multiplexer and its tree bring each divided mean to no more than
+   0.05 ns ahead of the core mean. A cell can overshoot, so a divided tree may land up to about
+   0.15 ns after it.
 
 Setup is then repaired in func, hold in shift and then in func, each mode in an OpenROAD session of
 its own, because the two modes' constraints can't replace each other in one session.

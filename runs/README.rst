@@ -290,3 +290,33 @@ are beside this file. layout.png is the routed picture of run final-5
      - 1,430,888 after the first pass, stopped
      - 2,608 macro and port nets routed again; no DRT-1010
      - routing_first.rst
+   * - signoff-1
+     - commit b3a9319 database and GDS, configuration of commit 79559ba
+     - whole sign-off run
+     - -0.724 ns
+     -
+     - -0.418 ns (slow corner, SRAM pins)
+     - 0
+     - drc not finished
+     - 25 checks finished: 16 pass, size open, 6 fail (gatesim, antenna, crossings, slack, electrical, clocks), 2 could not run (power, ir); routing, drc, lvs, goals, faults, record and levels had not finished
+     - signoff_first.rst
+   * - cross-3
+     - commit 5d779c6, database of final-5
+     - crossings
+     -
+     -
+     -
+     -
+     -
+     - 9 of 9 with the register port's synchronisers and held data listed
+     - signoff_first.rst
+   * - ci-4
+     - commit 9d6a6b1, clean clone
+     - lock, design, bench, coverage, mutants, model check, placement, early sign-off, floorplan and chain check
+     - -0.067 ns
+     -
+     - -0.061 ns (not repaired)
+     - not routed
+     - not routed
+     - 24 min 56 s, rc 0
+     - signoff_first.rst

@@ -3,8 +3,8 @@ First whole sign-off
 ======================
 
 Run signoff-1 was the whole ``signoff run signoff/tetbury_ce.toml --record`` on the database and
-GDS of run final-5 (commit b3a9319 for the flow, RTL of commit 0aa6d90), in both modes at the slow,
-typical and fast corners. Run own-1 ran the project's own checks on the same netlist and database.
+GDS of run final-5 (commit b3a9319 for the flow, RTL of commit 0aa6d90, sign-off configuration of
+commit 79559ba), in both modes at the slow, typical and fast corners. Run own-1 ran the project's own checks on the same netlist and database.
 
 .. list-table::
    :header-rows: 1
@@ -53,6 +53,13 @@ typical and fast corners. Run own-1 ran the project's own checks on the same net
      - the divider's clock registers, on the early tap 3.0 ns ahead of the core mean, take
        ``div_sync`` and so count as port registers; clock slew 1.54 ns behind the overloaded
        landing buffer
+
+The routing, drc, lvs, goals, faults, record and levels checks had not finished when this record was
+written. The kit's DRC deck runs flat on one thread for each of its parts: two of the latch-up parts
+took 31 and 36 minutes and found nothing, and the main part had run for more than 100 minutes on the
+3.4 mm by 2.4 mm die, whose 870,000 instances include about 716,000 fill cells. The layout
+extraction for LVS had finished. The run's figures are therefore not yet recorded in
+runs/signoff.csv.
 
 The project's own checks (run own-1):
 

@@ -13,10 +13,11 @@ through scan stitching, clock trees, routing and GDS.
 
 ## Targets and results
 
-The physical figures come from the flow run on commit 5d779c6 (runs place-5, cts-5, grt-5,
-route-5 and final-5, and the whole sign-off run signoff-1 on their database and GDS); the function
-figures come from run ci-3 on a clean clone of commit 79559ba, which has the same RTL and bench.
-runs/README.rst lists every run.
+The physical figures come from the flow of commit b3a9319 (runs place-5, cts-5, grt-5, route-5 and
+final-5; the stages up to routing are unchanged since commit 661d22d), the whole sign-off run
+signoff-1 on that database and GDS with the configuration of commit 79559ba, and the own checks of
+run own-1. The function figures come from run ci-3 on a clean clone of commit 79559ba. The RTL and
+bench are the same in all of them. runs/README.rst lists every run.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
@@ -51,6 +52,10 @@ coverage; the constraints for both modes; the flow from synthesis to GDS with sc
 designed clock tree (early divider tap, divided trees landed on the core tree), hold repair in
 both modes, antenna diodes at the macros, routing and fill; `make signoff`; the project's own
 checks; and `make ci`, which runs coverage and mutants as well.
+
+The whole sign-off run signoff-1 finished 25 of its 34 checks, and two had nothing to judge; routing, drc, lvs, goals, faults,
+record and levels were still running (the kit's DRC deck runs flat on one thread) when this state
+was committed, so they are neither passed nor listed.
 
 Open, each with its figure in signoff/pending: the gate-level simulation, power and IR drop, which
 all stop on a zero-delay race between the divider's clock registers and the core registers
