@@ -17,12 +17,6 @@ foreach corner $::env(CORNERS) {
 }
 write_slack_log $::env(BUILD)/eco/before.log
 
-# every cell's master and place, to find the nets that the repair touches
-set cells [dict create]
-foreach inst [$block getInsts] {
-    dict set cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-}
-
 remove_fillers
 set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.5
@@ -34,62 +28,38 @@ repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin 0.02
 detailed_placement
 
-# The router keeps a net's old wires, so the nets of every new, resized or moved cell lose theirs.
-set touched [dict create]
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $cells $name] && [dict get $cells $name] eq
-        [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
-        continue
-    }
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-            dict set touched [$net getName] $net
-        }
-    }
-}
-# The router can't read back its own jogs to off-grid pins (DRT-1010, a non-orthogonal wire), so
-# every net on a macro pin or a port is routed again too.
-foreach bterm [$block getBTerms] {
-    set net [$bterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-        dict set touched [$net getName] $net
-    }
-}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-                dict set touched [$net getName] $net
-            }
-        }
-    }
-}
-dict for {name net} $touched {
-    if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-    }
-}
 # A few nets whose old guides don't cover their moved pins leave local overflow for the detailed router.
 global_route -end_incremental -allow_congestion
+
+# Rerouting only the touched nets left the router with cells moved under kept wires (1.4 million
+# violations after its first pass), and it can't read back its own jogs to off-grid pins
+# (DRT-1010). Every signal wire is therefore removed and routed again along the new guides.
+set rerouted 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr rerouted
+    }
+}
+filler_placement {sg13g2_fill_1 sg13g2_fill_2}
+source flow/supplies.tcl
 detailed_route -output_drc $::env(BUILD)/eco/drc.rpt -verbose 1
 
 # Antenna repair on the routed wires, which global routing only estimated. Each round reroutes.
 for {set round 0} {$round < 3 && [check_antennas] > 0} {incr round} {
+    remove_fillers
     repair_antennas -iterations 5 -ratio_margin 30
+    filler_placement {sg13g2_fill_1 sg13g2_fill_2}
+    source flow/supplies.tcl
     detailed_route -output_drc $::env(BUILD)/eco/drc.rpt -verbose 1
 }
 
-filler_placement {sg13g2_fill_1 sg13g2_fill_2}
-source flow/supplies.tcl
 check_placement -verbose
 check_antennas -report_file $::env(BUILD)/eco/antenna.rpt
 
 write_db $::env(BUILD)/eco/eco.odb
 
 set log [open $::env(BUILD)/eco/sizes.log w]
-puts $log [format "nets rerouted         %6d" [dict size $touched]]
+puts $log [format "nets rerouted         %6d" $rerouted]
 puts $log [format "antenna rounds        %6d" $round]
 close $log

@@ -320,3 +320,13 @@ are beside this file. layout.png is the routed picture of run final-5
      - not routed
      - 24 min 56 s, rc 0
      - signoff_first.rst
+   * - eco-8
+     - commit 8df0371 repair, then every signal wire removed (the stage as in the next commit), trial
+     - ECO with a full detailed route
+     - -0.026 ns
+     - -0.049 ns
+     - -0.007 ns
+     -
+     - 0 after 7 passes
+     - 62 antenna nets; worst slew unchanged (5.14 ns)
+     - routing_first.rst

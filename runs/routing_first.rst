@@ -73,6 +73,32 @@ The nets named were tie nets on SRAM pins, then port nets at the die's edge: the
 off-grid pins, in nets that the ECO had not touched. The stage now routes every net on a macro pin
 or a port again. Trial eco-7 on the database of eco-6 passed that point, but the first pass of the
 incremental route ended with 1,430,888 violations, against 35,493 for the whole first route, so the
-trial was stopped. Cells moved by the legalizer sit under wires that were kept. The next attempt
-destroys every signal wire and keeps only the global guides, at the cost of a full detailed route
-(37 minutes here). The final views are not yet taken from the ECO stage.
+trial was stopped. Cells moved by the legalizer sit under wires that were kept.
+
+Trial eco-8 started from the same repaired database, removed every signal wire and routed again
+along the updated global guides. The detailed router took 38 minutes on six threads, from 35,549
+violations after the first pass to none. The stage now works this way. Its antenna rounds after the
+route (remove the fill, repair, fill, route again) had not been run when this record was written.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure, flow extraction
+     - final-5
+     - eco-8
+   * - setup, slow corner
+     - -0.191 ns (TNS -0.261 ns)
+     - -0.026 ns on clk_qtr, +0.015 ns on clk_core (TNS -0.049 ns)
+   * - hold, fast corner
+     - -0.111 ns
+     - -0.007 ns
+   * - antenna nets
+     - 55
+     - 62
+   * - pins over the slew limit, slow corner
+     - 353
+     - 82 items over slew, capacitance or fanout; worst slew 5.14 ns unchanged
+
+The slew repair ran on wire-load estimates (EST-0027: the extracted parasitics do not cover the new
+nets), so it missed the long nets; the next run repairs them with global-route parasitics. The
+final views are not yet taken from the ECO stage, so neither sign-off run saw these figures.

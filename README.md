@@ -60,7 +60,8 @@ was committed, so they are neither passed nor listed.
 Open, each with its figure in signoff/pending: the gate-level simulation, power and IR drop, which
 all stop on a zero-delay race between the divider's clock registers and the core registers
 (runs/gatesim_first.rst); setup, hold, slew and antennas on the routed database, which the ECO
-stage is meant to close but does not yet run through (runs/routing_first.rst); the clock-tree
+stage is meant to close (its trial eco-8, with a full detailed route, brought setup to -0.026 ns and
+hold to -0.007 ns, but the final views don't yet come from it, see runs/routing_first.rst); the clock-tree
 insertion delays and the skew within clk_core and clk_half (runs/clock_tree_designed.rst);
 and the size, which is about four times the planned cell count and needs a cheaper
 kernel arithmetic in the specification (runs/synthesis_first.rst).
@@ -76,7 +77,7 @@ off.
 |---|---|
 | `make ci` | the test command: the lock, design, bench, coverage and mutation checks of `signoff`, the model's self-check, the flow through placement, `signoff run --early` on the placed database and the floorplan and chain check |
 | `make synth`, `floorplan`, `scan`, `pdn`, `place`, `cts`, `grt`, `route`, `final`, `gds` | the flow up to each stage; a stage is redone only when the content of its inputs changes |
-| `make eco` | the ECO stage on the routed database (not yet working, and not used by `final`) |
+| `make eco` | the ECO stage on the routed database (run only as trial eco-8, and not yet used by `final`) |
 | `make signoff` | every stage to GDS, then the whole `signoff` run and the project's own checks, each run even when another fails |
 | `python3 model/generate_cases.py` | rewrites the test cases in `tests/cases/` |
 | `python3 model/check_model.py` | checks the model and that the committed cases are current |
