@@ -25,8 +25,8 @@ bench are the same in all of them. runs/README.rst lists every run.
 | Bit-exact output against the reference model | every soft symbol and channel state | 12 of 12 bench runs pass, 7 cases | ci-3 |
 | Coverage of the RTL | 90% of lines and branches | 95.4% of lines, 90.3% of branches | ci-3 |
 | Mutants caught | 85% of 30, 70% of 20 | 26 of 30, 15 of 20 | ci-3 |
-| Setup at the slow corner, extracted | 0 ns or more | -0.191 ns on clk_core (TNS -0.261 ns); clk_half, clk_qtr and clk_sys met | final-5 |
-| Hold at the fast corner, extracted | 0 ns or more | -0.111 ns on clk_core, at an SRAM data pin | final-5 |
+| Setup, extracted | 0 ns or more | -0.724 ns at the slow corner with maximum RC, 28 endpoints (sign-off); -0.191 ns with the flow's nominal extraction | signoff-1, final-5 |
+| Hold, extracted | 0 ns or more | -0.418 ns at the slow corner at SRAM address pins and -0.143 ns at the fast one (sign-off); -0.111 ns fast in the flow | signoff-1, final-5 |
 | Insertion delay, clk_core | at most 3.0 ns | 4.75 ns | own-1, clock report on final-5 |
 | Insertion delay, clk_half and clk_qtr, from the clk_core pin | at most 3.6 ns | 4.79 and 4.41 ns | own-1 |
 | Skew within clk_core, clk_half, clk_qtr | at most 0.5 ns | 0.74, 0.52, 0.34 ns | own-1 |
