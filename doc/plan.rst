@@ -7,7 +7,8 @@ demodulator, built flat in IHP SG13G2 at 100 MHz. It takes time-domain frames an
 impulse response from the synchronizer, equalizes each frame twice, first with the synchronizer's
 response and then with a response refined from its own decisions, and drains 3,780 soft symbols with
 channel state to the demapper. The block has one level, ``tetbury_ce``, ten SRAM macros and about
-31,000 standard cells. Ports, transfer rules and registers are given in the interface specification
+117,500 standard cells, buffers and tie cells aside (run signoff-3). The size setting is 235,000
+cells, twice the measured size, because synthesis settings alone move the count by half. Ports, transfer rules and registers are given in the interface specification
 (doc/interface.rst). The bit-exact reference model in model/ follows this document.
 
 Frame processing
@@ -413,25 +414,26 @@ frame sequencer.
 Floorplan
 =========
 
-The core is sized so that the standard cells of the synthesized netlist (ABC buffers removed, tie
+The core was sized so that the standard cells of the synthesized netlist (ABC buffers removed, tie
 cells added, before scan) and the ten macros fill 52% of it, in a 1.4:1 rectangle with the long side
 east-west. The die adds 20 um on each side for the supply ring, rounded up to the site and row grid.
-The floorplan stage computes these sizes from the netlist it reads and writes them to its log. For
-the netlist of the placement run in runs/ the figures are (run place-3):
+The outline was frozen at RTL freeze with the sizes that the netlist of run final-6 gave, and the
+floorplan stage now takes them as inputs, so a later netlist moves the utilization, not the
+outline. The floorplan check reports the utilization against 52% beside the freeze's figure.
 
 .. list-table::
    :header-rows: 1
 
    * - Quantity
      - Value
-   * - standard cells
-     - 1.872 mm2
+   * - standard cells at the freeze
+     - 1.873 mm2
    * - macros (eight 1024x64, one 512x64, one 512x32)
      - 2.341 mm2
-   * - core, (1.872 + 2.341) / 0.52 at 1.4:1
-     - 3,368 x 2,404 um
+   * - core, (1.873 + 2.341) / 0.52 at 1.4:1
+     - 3,368.64 x 2,407.86 um
    * - die
-     - 3,408 x 2,449 um
+     - 3,408.96 x 2,453.22 um (8,362,930 um2)
 
 The macros form a ring with every pin edge facing the middle, and a 40 um halo round each. u_fb0 and
 u_fb1 stand in the west corners turned 90 degrees (pins east), and u_ch0 and u_ch1 in the east

@@ -24,17 +24,14 @@ foreach inst [$block getInsts] {
     }
 }
 
-# core at 52% utilization in a 1.4:1 rectangle, die at least 20 um larger on each side
+# The outline was frozen at RTL freeze, from the netlist of run final-6: the core held the cells and
+# macros at 52% in a 1.4:1 rectangle, and the die adds 20 um a side, rounded to the site and row grid.
+# A later netlist moves the utilization, not the outline.
 set site [[[ord::get_db] findMaster sg13g2_inv_1] getSite]
-set site_width [ord::dbu_to_microns [$site getWidth]]
-set row_height [ord::dbu_to_microns [$site getHeight]]
-set utilization 0.52
-set aspect 1.4
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set core_width [expr {round(sqrt($core_area * $aspect) / $site_width) * $site_width}]
-set core_height [expr {round($core_width / $aspect / $row_height) * $row_height}]
-set x0 [expr {ceil(20.0 / $site_width) * $site_width}]
-set y0 [expr {ceil(20.0 / $row_height) * $row_height}]
+set core_width 3368.64
+set core_height 2407.86
+set x0 20.16
+set y0 22.68
 set x1 [expr {$x0 + $core_width}]
 set y1 [expr {$y0 + $core_height}]
 initialize_floorplan -site [$site getName] \
@@ -132,7 +129,7 @@ puts $log [format "standard cells        %10.0f um2" $cell_area]
 puts $log [format "macros                %10.0f um2" $macro_area]
 puts $log [format "core                  %10.2f x %.2f um" $core_width $core_height]
 puts $log [format "die                   %10.2f x %.2f um" [ord::dbu_to_microns [$die dx]] [ord::dbu_to_microns [$die dy]]]
-puts $log [format "utilization           %10.1f %%" [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
+puts $log [format "utilization           %10.1f %% (52.0 %% at the freeze)" [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 puts $log [format "macro halo            %10.1f um" $halo]
 puts $log [format "column channel        %10.1f um" [expr {$west_row - $x0 - $depth}]]
 puts $log [format "west gap              %10.1f um" [expr {[edge_of u_fb0 yMin] - [edge_of u_fb1 yMax]}]]

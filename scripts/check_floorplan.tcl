@@ -91,7 +91,7 @@ if {[catch {
     }
     set utilization [expr {100 * $used / ($core_width * $core_height)}]
     check utilization [expr {abs($utilization - 52.0) <= 0.5}] \
-        [format "%.2f %% of the core at the floorplan (52 +/- 0.5)" $utilization]
+        [format "%.2f %% of the core at the floorplan (52 +/- 0.5; 52.0 %% at the outline's freeze, run final-6)" $utilization]
     set aspect [expr {$core_width / $core_height}]
     check aspect_ratio [expr {abs($aspect - 1.4) <= 0.014}] \
         [format "%.3f (%.2f x %.2f um, 1.4 +/- 1 %%)" $aspect $core_width $core_height]

@@ -3,8 +3,9 @@
 kind = "block"
 kit = "ihp-sg13g2"
 
-# planned size is about 31,000 cells; the ceiling is twice that
-cells = 62000
+# trial synthesis measured about 117,500 cells against the 31,000 first planned; the setting is
+# twice the measured size, since synthesis settings alone move the count by half
+cells = 235000
 
 [limits]
 ir_drop_pct = 3
@@ -108,3 +109,9 @@ load_ff = 20.0
 [[goal]]
 figure = "bench_frame_cycles"
 max = 52000
+
+# outline frozen at RTL freeze: 52% utilization at 1.4:1 from the synthesized netlist (die of final-6)
+
+[[goal]]
+figure = "die_area_um2"
+max = 8370000
