@@ -109,13 +109,13 @@ a script must not be edited until its stage has finished.
 
 | Folder | Contents |
 |---|---|
-| `doc/` | the specification (`plan.rst`), the interface (`interface.rst`) and the review record |
+| `doc/` | the specification (`plan.rst`), the interface (`interface.rst`), the integration notes (`integration.rst`) and the review record |
 | `rtl/` | the SystemVerilog RTL, one module per file |
 | `tb/` | the self-checking top-level testbench |
 | `model/` | the bit-exact reference model, the link model and the case generator |
 | `tests/cases/` | generated stimulus and expected outputs |
 | `constraints/` | SDC for the functional and scan-shift modes |
 | `flow/` | ORFS synthesis settings and the project's stages from floorplan to final views |
-| `scripts/` | the project's own checks |
+| `scripts/` | the project's own checks and the generator of the integration notes' pin table |
 | `signoff/` | the sign-off configuration, the locked limits and the list of open items |
 | `runs/` | the table of runs, a record of each run that decided something, and the layout picture |
