@@ -411,6 +411,11 @@ each. A request is taken in the cycle in which it is granted, and is held until 
 grants by fixed priority: frame writer, transform engine, equalizer-estimator, spill convolver,
 frame sequencer.
 
+Every register of the frame-processing units, datapath registers and delay lines included, is
+cleared by the core reset. The same stream, started at the same cycle after ``div_sync``, therefore
+drives every macro pin in the same way after any core reset. A unit's done (transform, equalizer,
+convolver, COPY) is high for exactly one clk_core cycle at the end of its job.
+
 Floorplan
 =========
 
@@ -601,6 +606,10 @@ register file and the sequencer's idle state run ungated. Below its root gate th
 gates its own register banks (115 gates through the same wrapper), in place of enable multiplexers,
 because the library has no flop with an enable. The gates' test enable is driven by
 ``scan_en`` or ``test_mode``.
+
+With no frame in hand and nothing arriving at the synchronizer ports, no macro clock pin toggles. A
+macro's read enable (A_REN) is high only in a cycle that reads the macro, with its chip enable
+(A_MEN) high and its write enable (A_WEN) low, so a write never reads through to the macro's output.
 
 The grid uses Metal1 rails, horizontal Metal5 stripes and vertical TopMetal1 stripes, with the
 block's supply pins on TopMetal1. TopMetal2 belongs to the chip. The SRAM supply pins run along

@@ -490,3 +490,13 @@ are beside this file. layout.png is the routed picture of run final-6
      -
      - 12 of 12 runs pass, frame 48,650 core cycles
      -
+   * - mutants-3
+     - commit ad00b69
+     - mutation check
+     -
+     -
+     -
+     -
+     -
+     - 25 of 30 (all, bar 85%) and 14 of 20; the same five survivors, each breaking a rule of the specification that the bench may not check inside the design
+     - mutants.rst
