@@ -13,7 +13,7 @@ ORFS = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk PROJECT=$(
 	NUM_CORES=$(THREADS) WORK_HOME=$(abspath $(BUILD))/orfs RESULTS_DIR=$(abspath $(BUILD))/synth \
 	LOG_DIR=$(abspath $(BUILD))/synth/logs REPORTS_DIR=$(abspath $(BUILD))/synth/reports OBJECTS_DIR=$(abspath $(BUILD))/synth/objects
 
-.PHONY: synth floorplan scan pdn place cts grt route eco final gds signoff ci clean FORCE
+.PHONY: synth floorplan scan pdn place cts grt route eco final gds signoff ci ci-function ci-layout clean FORCE
 .DELETE_ON_ERROR:
 
 synth: $(BUILD)/synth/1_synth.odb
@@ -35,10 +35,10 @@ INPUTS_floorplan = flow/floorplan.tcl flow/corners.tcl $(BUILD)/synth/1_synth.od
 INPUTS_scan = flow/scan.tcl $(BUILD)/floorplan/floorplan.odb
 INPUTS_pdn = flow/pdn.tcl $(BUILD)/scan/scan.odb
 INPUTS_place = flow/place.tcl flow/scan_stitch.tcl flow/clock_root.tcl flow/corners.tcl flow/slack_log.tcl flow/config.mk $(SDC) $(BUILD)/pdn/pdn.odb
-INPUTS_cts = flow/cts.tcl flow/cts_shift.tcl flow/cts_hold.tcl flow/clock_balance.tcl flow/clock_root.tcl flow/corners.tcl flow/slack_log.tcl flow/config.mk $(SDC) $(BUILD)/place/place.odb
-INPUTS_grt = flow/grt.tcl flow/supplies.tcl flow/corners.tcl flow/slack_log.tcl flow/config.mk $(SDC) $(BUILD)/cts/cts.odb
+INPUTS_cts = flow/cts.tcl flow/cts_shift.tcl flow/cts_hold.tcl flow/clock_balance.tcl flow/clock_trunk.tcl flow/clock_root.tcl flow/session.tcl flow/corners.tcl flow/slack_log.tcl flow/config.mk $(SDC) $(BUILD)/place/place.odb
+INPUTS_grt = flow/grt.tcl flow/session.tcl flow/supplies.tcl flow/corners.tcl flow/slack_log.tcl flow/config.mk $(SDC) $(BUILD)/cts/cts.odb
 INPUTS_route = flow/route.tcl flow/supplies.tcl $(BUILD)/grt/grt.odb
-INPUTS_eco = flow/eco.tcl flow/eco_shift.tcl flow/extract.tcl flow/supplies.tcl flow/corners.tcl flow/slack_log.tcl flow/config.mk $(SDC) $(BUILD)/route/route.odb
+INPUTS_eco = flow/eco.tcl flow/eco_shift.tcl flow/session.tcl flow/extract.tcl flow/supplies.tcl flow/corners.tcl flow/slack_log.tcl flow/config.mk $(SDC) $(BUILD)/route/route.odb
 INPUTS_final = flow/final.tcl flow/extract.tcl flow/corners.tcl flow/slack_log.tcl flow/config.mk $(SDC) $(BUILD)/eco/eco.odb
 
 $(BUILD)/floorplan/inputs.sha: $(BUILD)/synth/1_synth.odb
@@ -128,13 +128,16 @@ signoff: gds
 	BUILD=$(BUILD) $(OPENROAD) scripts/check_floorplan.tcl || status=1; \
 	exit $$status
 
-# the test command: function checks, the model, the flow through placement and its early checks
+# the test command: function checks and the model beside the flow through placement and its early checks
 SIGNOFF = signoff run signoff/tetbury_ce.toml
 
 ci:
-	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff/ci-function
-	python3 model/check_model.py
-	$(MAKE) place
-	$(SIGNOFF) --early $(BUILD)/place/place.odb --out build/signoff/ci-early
-	BUILD=$(BUILD) $(OPENROAD) scripts/check_floorplan.tcl
+	$(MAKE) --output-sync=target -j 2 ci-function ci-layout
 
+ci-function:
+	$(SIGNOFF) --only lock,design,bench,coverage,mutants -j 6 --out build/signoff/ci-function
+	python3 model/check_model.py
+
+ci-layout: place
+	$(SIGNOFF) --early $(BUILD)/place/place.odb -j 2 --out build/signoff/ci-early
+	BUILD=$(BUILD) $(OPENROAD) scripts/check_floorplan.tcl

@@ -35,36 +35,59 @@ proc report_arrivals {log title} {
     flush $log
 }
 
-# the divider's clock registers on a buffer of their own at the clk_core port
-proc take_early_tap {} {
-    set block [ord::get_db_block]
-    set port_net [[$block findBTerm clk_core] getNet]
-    set tap_net [odb::dbNet_create $block clk_core_early]
-    $tap_net setSigType CLOCK
-    set tap [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] clk_core_early_buffer]
-    [$tap findITerm A] connect $port_net
-    [$tap findITerm X] connect $tap_net
-    set port_box [[lindex [[$block findBTerm clk_core] getBPins] 0] getBBox]
-    $tap setLocation [$port_box xMin] [expr {[$port_box yMax] + [ord::microns_to_dbu 10]}]
-    $tap setPlacementStatus PLACED
-    foreach mux {u_clock_reset/u_half_mux u_clock_reset/u_qtr_mux} {
-        set flop [[[[[$block findInst $mux] findITerm A0] getNet] getFirstOutput] getInst]
-        while {[[$flop getMaster] getName] ne "sg13g2_sdfrbpq_1"} {
-            set flop [[[[$flop findITerm A] getNet] getFirstOutput] getInst]
+# the largest delay cell that fits the gap, by its delay at the slow corner
+proc delay_cell {gap} {
+    foreach {delay cell} {0.8 sg13g2_dlygate4sd3_1 0.5 sg13g2_dlygate4sd2_1 0.35 sg13g2_dlygate4sd1_1} {
+        if {$gap >= $delay} {
+            return $cell
         }
-        set clock_pin [$flop findITerm CLK]
-        $clock_pin disconnect
-        $clock_pin connect $tap_net
     }
+    return sg13g2_buf_2
 }
 
-# Delay cells go first on the early tap, which moves both divided trees, and then between each bypass
-# multiplexer and its tree, until each tree lands on the core mean. The tap must not come earlier
-# than needed, because the divider's clock registers take the next count from core-tree registers.
 proc insert_delay {net gap name} {
-    set cell [expr {$gap > 0.8 ? "sg13g2_dlygate4sd3_1" : "sg13g2_buf_2"}]
-    insert_buffer -net $net -buffer_cell $cell -buffer_name $name -net_name ${name}_net
+    insert_buffer -net $net -buffer_cell [delay_cell $gap] -buffer_name $name -net_name ${name}_net
     estimate_parasitics -placement
+}
+
+# clock sinks below a tree cell's input pin
+proc head_leaves {iterm} {
+    set inst [$iterm getInst]
+    set output [expr {[string match sg13g2_slgcp_* [[$inst getMaster] getName]] ? "GCLK" : "X"}]
+    return [leaf_iterms [[$inst findITerm $output] getNet]]
+}
+
+proc leaf_mean {iterms} {
+    return [mean_arrival [lmap iterm $iterms {get_pins [$iterm getName]}]]
+}
+
+# Delay cells go ahead of each head whose sinks arrive earlier on average than the latest head's,
+# until every head is within the tolerance.
+proc balance_heads {log heads tolerance} {
+    set leaves [lmap head $heads {head_leaves $head}]
+    for {set step 0} {$step < 30} {incr step} {
+        set means [lmap sinks $leaves {leaf_mean $sinks}]
+        set target [tcl::mathfunc::max {*}$means]
+        set moved 0
+        foreach head $heads mean $means {
+            set gap [expr {$target - $mean}]
+            if {$gap <= $tolerance} {
+                continue
+            }
+            set name clock_balance_[incr ::balance_index]
+            lassign [iterm_point $head] x y
+            insert_buffer -load_pins [get_pins [$head getName]] -buffer_cell [delay_cell $gap] -location [list $x $y] \
+                -buffer_name $name -net_name ${name}_net
+            incr moved
+        }
+        puts $log [format "  %d heads, means %.3f to %.3f ns, %d delayed" [llength $heads] \
+            [tcl::mathfunc::min {*}$means] $target $moved]
+        if {$moved == 0} {
+            break
+        }
+        estimate_parasitics -placement
+    }
+    flush $log
 }
 
 # pins split by halving the longer side of their bounding box until each part has at most limit pins
@@ -128,15 +151,6 @@ proc landing_gap {clock} {
 }
 
 proc land_divided_trees {log} {
-    set tap_net [get_nets clk_core_early]
-    for {set step 0} {$step < 40} {incr step} {
-        set gap [tcl::mathfunc::min [landing_gap clk_half] [landing_gap clk_qtr]]
-        puts $log [format "  the divided trees land at least %.3f ns before the core mean" $gap]
-        if {$gap < 0.15} {
-            break
-        }
-        insert_delay $tap_net $gap clk_core_early_delay_$step
-    }
     # The builder finds no path to the divided domains' reset synchronizers and leaves them and a few
     # others on the tree's root buffer, 2 ns early. They get delay cells of their own.
     foreach clock {clk_half clk_qtr} {
@@ -159,13 +173,13 @@ proc land_divided_trees {log} {
             dict for {net loads} $early {
                 puts $log [format "  %d early %s sinks on %s, %.3f ns before the mean" [llength $loads] $clock \
                     $net [dict get $gaps $net]]
-                set cell [expr {[dict get $gaps $net] > 0.8 ? "sg13g2_dlygate4sd3_1" : "sg13g2_buf_2"}]
+                set cell [delay_cell [dict get $gaps $net]]
                 # a delay cell's own output is too slow for the clock's slew limit, so a buffer drives the sinks
                 foreach part [nearby_groups $loads 8] {
                     set name ${clock}_early_${step}_[incr group]
                     insert_buffer -load_pins $part -buffer_cell $cell -location [pin_centre $part] \
                         -buffer_name $name -net_name ${name}_net
-                    if {$cell eq "sg13g2_dlygate4sd3_1"} {
+                    if {[string match sg13g2_dlygate* $cell]} {
                         insert_buffer -net [get_nets -of_objects [lindex $part 0]] -buffer_cell sg13g2_buf_4 \
                             -buffer_name ${name}_drive -net_name ${name}_drive_net
                     }

@@ -3,9 +3,7 @@ source flow/slack_log.tcl
 read_db $::env(BUILD)/cts/shift.odb
 set ::clock_tree_built 1
 read_sdc constraints/tetbury_ce.func.sdc
-source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
-set_dont_use $::env(DONT_USE_CELLS)
-set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+source flow/session.tcl
 
 estimate_parasitics -placement
 repair_timing -hold -hold_margin 0.03

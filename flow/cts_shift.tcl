@@ -2,9 +2,7 @@ source flow/corners.tcl
 read_db $::env(BUILD)/cts/tree.odb
 set ::clock_tree_built 1
 read_sdc constraints/tetbury_ce.shift.sdc
-source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
-set_dont_use $::env(DONT_USE_CELLS)
-set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+source flow/session.tcl
 
 # Shift holds test_mode high and frees scan_en, so the chains and the divided trees, which land earlier
 # without the divider, get hold repair under that mode's constraints before the functional repair.

@@ -4,9 +4,7 @@ source flow/extract.tcl
 read_db $::env(BUILD)/eco/shift.odb
 set ::clock_tree_built 1
 read_sdc constraints/tetbury_ce.func.sdc
-source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
-set_dont_use $::env(DONT_USE_CELLS)
-set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+source flow/session.tcl
 set block [ord::get_db_block]
 
 # timing from the routed wires

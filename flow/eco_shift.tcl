@@ -3,9 +3,7 @@ source flow/extract.tcl
 read_db $::env(BUILD)/route/route.odb
 set ::clock_tree_built 1
 read_sdc constraints/tetbury_ce.shift.sdc
-source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
-set_dont_use $::env(DONT_USE_CELLS)
-set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+source flow/session.tcl
 
 # Shift's hold is repaired first on the routed wires, in a session of its own because the two modes'
 # constraints can't replace each other. The functional session reroutes every net afterwards.

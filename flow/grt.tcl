@@ -3,9 +3,7 @@ source flow/slack_log.tcl
 read_db $::env(BUILD)/cts/cts.odb
 set ::clock_tree_built 1
 read_sdc constraints/tetbury_ce.func.sdc
-source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
-set_dont_use $::env(DONT_USE_CELLS)
-set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+source flow/session.tcl
 
 # The macros' abstracts carry no antenna figures, so check_antennas can't see a long net that ends
 # on a macro pin. Each macro input and each gate that a macro drives gets a diode beside it.

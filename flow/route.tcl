@@ -1,5 +1,5 @@
 read_db $::env(BUILD)/grt/grt.odb
-set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
 
 # fill without decap cells, placed ahead of the router so that it sees them
 filler_placement {sg13g2_fill_1 sg13g2_fill_2}
