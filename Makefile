@@ -13,7 +13,7 @@ ORFS = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk PROJECT=$(
 	NUM_CORES=$(THREADS) WORK_HOME=$(abspath $(BUILD))/orfs RESULTS_DIR=$(abspath $(BUILD))/synth \
 	LOG_DIR=$(abspath $(BUILD))/synth/logs REPORTS_DIR=$(abspath $(BUILD))/synth/reports OBJECTS_DIR=$(abspath $(BUILD))/synth/objects
 
-.PHONY: synth floorplan scan pdn place cts grt route eco final gds signoff ci ci-function ci-layout clean FORCE
+.PHONY: synth floorplan scan pdn place cts grt route eco final gds views signoff ci ci-function ci-layout clean FORCE
 .DELETE_ON_ERROR:
 
 synth: $(BUILD)/synth/1_synth.odb
@@ -110,13 +110,34 @@ $(BUILD)/final/final.gds: $(BUILD)/final/final.odb
 		-rd seal_file="" -rd out_file=$@ -rd tech_file=$(BUILD)/final/klayout.lyt \
 		-rd layer_map=$(PLATFORM_DIR)/sg13g2.map -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(BUILD)/final/gds.log
 
+# Views for chip integration, from the final database and GDS: the GDS, the abstract, both netlists,
+# Liberty and parasitics at each corner, and the constraints of both modes at the block's boundary.
+VIEWS = $(BUILD)/views
+VIEWS_SCRIPTS = flow/views.tcl flow/views_abstract.tcl flow/views_sdc.tcl flow/views_database.tcl
+export TYP_LIB_FILES = $(STDCELL_LIB_DIR)/sg13g2_stdcell_typ_1p20V_25C.lib $(ADDITIONAL_TYP_LIBS)
+
+views: $(VIEWS)/views.done
+
+$(VIEWS)/views.done: $(BUILD)/final/final.odb $(BUILD)/final/final.gds $(VIEWS_SCRIPTS) $(SDC)
+	rm -rf $(VIEWS)
+	mkdir -p $(VIEWS)/logs
+	cp $(BUILD)/final/final.gds $(VIEWS)/tetbury_ce.gds
+	$(OPENROAD) flow/views_abstract.tcl 2>&1 | tee $(VIEWS)/logs/abstract.log
+	for corner in slow typ fast; do \
+		VIEWS_CORNER=$$corner $(OPENROAD) flow/views.tcl 2>&1 | tee $(VIEWS)/logs/$$corner.log || exit 1; \
+	done
+	for mode in func shift; do \
+		VIEWS_MODE=$$mode $(OPENROAD) flow/views_sdc.tcl 2>&1 | tee $(VIEWS)/logs/$$mode.log || exit 1; \
+	done
+	touch $@
+
 clean:
 	rm -rf $(BUILD)
 
 # The whole sign-off: every stage to GDS, the command, and the project's own scripts. Every part runs
 # even when an earlier one fails.
 OWN = build/own
-signoff: gds
+signoff: gds views
 	mkdir -p $(OWN)
 	status=0; \
 	$(SIGNOFF) --out build/signoff/tetbury_ce || status=1; \
@@ -126,6 +147,7 @@ signoff: gds
 		--build $(OWN)/idle_power || status=1; \
 	BUILD=$(BUILD) $(OPENROAD) scripts/clock_report.tcl || status=1; \
 	BUILD=$(BUILD) $(OPENROAD) scripts/check_floorplan.tcl || status=1; \
+	$(PYTHON_EXE) scripts/views_check.py $(BUILD) $(OWN)/views_check || status=1; \
 	exit $$status
 
 # the test command: function checks and the model beside the flow through placement and its early checks

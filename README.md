@@ -88,7 +88,8 @@ off.
 | `make ci` | the test command: the lock, design, bench, coverage and mutation checks of `signoff`, the model's self-check, the flow through placement, `signoff run --early` on the placed database and the floorplan and chain check |
 | `make synth`, `floorplan`, `scan`, `pdn`, `place`, `cts`, `grt`, `route`, `final`, `gds` | the flow up to each stage; a stage is redone only when the content of its inputs changes |
 | `make eco` | the ECO stage on the routed database, from which `final` takes its views |
-| `make signoff` | every stage to GDS, then the whole `signoff` run and the project's own checks, each run even when another fails |
+| `make views` | the views for chip integration (GDS, abstract, netlists, Liberty and parasitics at three corners, constraints of both modes) in `build/tetbury_ce/views`, from the final database and GDS |
+| `make signoff` | every stage to GDS and the views, then the whole `signoff` run and the project's own checks, each run even when another fails |
 | `python3 model/generate_cases.py` | rewrites the test cases in `tests/cases/` |
 | `python3 model/check_model.py` | checks the model and that the committed cases are current |
 
@@ -101,6 +102,7 @@ The project's own checks, each of which fails when it can't run:
 | `scripts/idle_power.py` | standard-cell power of the idle run against the workload run on the final netlist with its parasitics, at most 15% |
 | `scripts/clock_report.tcl` | insertion delay, skew within each domain and skew at every crossing, from the routed database |
 | `scripts/check_floorplan.tcl` | utilization, aspect ratio, macro places and keep-outs, pin sides and layers, scan flops and chains |
+| `scripts/views_check.py BUILD OUT` | reads every view back: the GDS in KLayout, the abstract and each corner's Liberty in a chip-level harness against the block's own port timing, both netlists and each SPEF in OpenSTA, and the constraints on the abstract |
 
 Build results go to `build/`, which is not committed. OpenROAD reads a stage's script while the stage runs, so
 a script must not be edited until its stage has finished.
