@@ -528,30 +528,66 @@ registers that drive them, within the domain skew limit. In shift the bypass ski
 clock-to-output delay, so hold across the former crossings is repaired in that mode too, while the
 skew limits are judged in func.
 
-The trees are built by the tree builder under the library's fanout limit of 8, with clusters of at
-most 8 sinks and repeaters 200 um apart, and then finished by the flow as follows.
+The tree is built by the flow's own clock stage, which finds every object by query. Its sizes follow
+from the floorplan and the library's slow corner (estimated wires on Metal4):
 
-1. Each bypass multiplexer drives one sg13g2_buf_8 placed beside it. Left to drive its tree, the
-   multiplexer is cloned by the builder's net repair, and a clone carries no generated clock.
-   The builder's top buffer of a small gated tree can drive 16 or 32 cluster buffers, so the loads
-   of every clock net over the fanout limit are split by place into groups of at most 8, each
-   behind an sg13g2_buf_8 of its own.
-2. The divider's two clock registers are moved from the core tree's leaves to a buffer of their own
-   at the clk_core pin, the early tap. Built as one tree, the divided clocks reach their registers
-   a whole core tree late (about 8 ns).
-3. Delay cells are put on the early tap until the earlier divided tree lands no more than 0.15 ns
-   ahead of the mean arrival of the clk_core registers. The tap is kept no earlier than needed,
-   because the divider's clock registers take the next count from the counter and the registered
-   ``div_sync`` pulse, which are clocked by the core tree. ``div_sync`` itself is registered on the
-   core tree first, so that no register on the early tap takes a port.
-4. The builder finds no timing path to the divided domains' reset synchronizers and leaves them,
-   with a few other registers, on the tree's root, about 2 ns early. Every register more than
-   0.3 ns ahead of its domain's mean gets delay cells of its own, shared by at most 8 registers
-   that lie close together. A delay cell's output is too slow for the clock slew limit, so an
-   sg13g2_buf_4 after it drives the registers.
-5. Delay cells between each multiplexer and its tree bring each divided mean to no more than
-   0.05 ns ahead of the core mean. A cell can overshoot, so a divided tree may land up to about
-   0.15 ns after it.
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+   * - clk_core pin to the farthest tap (the u_ch group's gate), along the trunk's path
+     - 2,448 um
+   * - clk_core pin to the farthest sink (the transform engine's registers in the band's corners)
+     - about 3,000 um
+   * - trunk layers and repeater pitch
+     - Metal4 and Metal5, sg13g2_buf_16 at most 600 um apart
+   * - repeater stage at that pitch
+     - 0.14 to 0.24 ns
+   * - root clock gate (sg13g2_slgcp_1) driving one sg13g2_buf_16 beside it
+     - 0.21 to 0.25 ns
+   * - tree level by place, eight loads, short wires / quadrant-wide wires
+     - 0.13 to 0.20 ns / up to 0.5 ns
+   * - transform engine: trunk (three repeaters), gate, head buffer, four levels
+     - about 1.0 + 0.25 + 0.2 + 1.0 = 2.45 ns mean
+   * - margin to 3.0 ns at the latest sink (2.77 ns estimated)
+     - 0.23 ns
+
+The transform engine holds 9,770 of the 17,640 clk_core registers, spread over the whole middle
+band, so its subtree sets the insertion delay and every other branch is balanced to it.
+
+1. A chain of repeaters runs from a buffer at the clk_core pin to each tap: north through the south
+   gap to 60 um below the centre macros' halo, along the band, and north or south to the tap. The
+   chain to the transform engine, the deepest subtree, has the fewest repeaters that the pitch
+   allows. No delay cell stands ahead of a root gate's chain.
+2. Each root clock gate moves to the centre of its sinks, which is its tap, and drives one
+   sg13g2_buf_16 placed beside it, so no gate drives a long wire. A gate whose loads include further
+   clock gates (the transform engine's root gate, the clk_half and clk_qtr roots, clk_sys) drives two
+   buffers, one for the gates and one for the registers, so that the two branches can be balanced.
+   The core's ungated registers are grouped by place, at most 100 to a tap.
+3. Below each tap, and below each of the transform engine's 115 register-bank gates (each behind its
+   own sg13g2_buf_8), the loads are grouped by place eight at a time behind a buffer at their centre,
+   level by level, so every sink of a net lies the same number of levels down. A macro's clock pin
+   gets a buffer of its own beside it: fed from a group's buffer across the band, the pin's edge took
+   1.24 ns and lengthened the macro's access to 8.0 ns.
+4. Delay cells go ahead of each gated or direct branch whose sinks arrive earlier on average than
+   its partner's, and then ahead of each tap whose sinks arrive earlier than the transform engine's,
+   until all are within 0.1 ns.
+5. The divider's two clock registers and both bypass multiplexers' clk_core inputs share a buffer at
+   the pin, the early tap, so that the divided trees start at the same time in func and in shift,
+   less the divider's clock-to-output delay. Each multiplexer drives one sg13g2_buf_8 beside it,
+   because the tree's net repair would clone a multiplexer, and a clone carries no generated clock.
+   The clk_half and clk_qtr gates are fed by repeater chains like the root gates. Delay cells
+   between each multiplexer and its tree bring each divided mean to within 0.05 ns of the core mean;
+   a divided tree may land up to about 0.15 ns after it.
+6. The gates' test enable is taken off its placement buffers, since the gates have moved, and gets a
+   tree by place of sg13g2_buf_4, eight loads a level.
+
+Clock nets route on Metal4 and Metal5, whose resistance is about a quarter of the platform's figure
+for clock wires, so the tree needs few repeaters. ``div_sync`` is registered on the core tree before
+the divider, so no register on the early tap takes a port, and the divider's clock registers take the
+next count from core-tree registers more than 2 ns later, which leaves their setup paths over 7 ns of
+slack.
 
 Setup is then repaired in func, hold in shift and then in func, each mode in an OpenROAD session of
 its own, because the two modes' constraints can't replace each other in one session.

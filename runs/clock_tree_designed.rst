@@ -143,3 +143,68 @@ about 4 ns late, where in func they start from the early tap. Moving those two i
 tap would bring shift within 0.4 ns of func (the divider's clock-to-output is skipped). The
 divider's clock registers on the early tap also miss the clock slew limit at the typical corner
 (289 ps against 150 ps), behind the tap's delay cells.
+
+Tree built by hand
+==================
+
+The outline and the netlist of final-6 were placed again (place-7, setup -0.060 ns at the slow
+corner with ideal clocks) and the tree was rebuilt by the flow's own clock stage, from a chain of
+repeaters at the clk_core pin to each root gate and to the ungated registers. Trials cts-7 to cts-11
+ran the stage on place-7 in scratch folders; the figures are the stage's own arrival report
+(placement parasitics, slow corner, clk_core registers, divider aside) after the leaf trees and
+before balancing.
+
+Run cts-7 let the tree builder make every tree below the taps (``clock_tree_synthesis -clk_nets``).
+Its trees are binary, with a buffer at each branch point and a repeater every 200 um, and the
+transform engine's 9,770 registers span the whole middle band, so its direct tree was 17 buffers
+deep. A register-bank gate that drove its group buffers across the engine took 0.94 ns with a
+1.15 ns edge:
+
+.. code-block:: text
+
+     4    0.182    1.148    0.943    3.629 ^ u_transform_engine/u_kernel20/u_load_gate/u_cell/GCLK (sg13g2_slgcp_1)
+     8    0.214    0.196    0.642    4.270 ^ local_gate_113_2_426220/X (sg13g2_buf_8)
+
+Run cts-8 gave every register-bank gate a buffer beside it and compared the builder, with repeaters
+500 um apart, against trees by place, eight loads a level behind a buffer at their centre. Run cts-9
+kept the trees by place and gave each tap the shortest chain the pitch allows (three repeaters to
+the transform engine, against eight before). Run cts-10 estimated and routed clock nets on Metal4 and
+Metal5 (0.63 ohm/um against the platform's 2.49 for clock wires), which shortened the quadrant-wide
+upper levels of the engine's tree from 0.75 to 0.3 ns. Its setup repair then started from -1.06 ns
+at the memory steering's capture registers: a macro's clock pin shared a group buffer with registers
+across the band, and its edge of 1.24 ns stretched the macro's access to 8.04 ns. Run cts-11 gave
+each macro clock pin its own buffer and split the clk_half, clk_qtr and clk_sys roots into gated
+and direct branches as at the transform engine; setup repair started from -0.42 ns at the same
+endpoints.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - clk_core mean
+     - clk_core max
+   * - cts-7
+     - builder below the taps, 200 um
+     - 3.69 ns
+     - 4.62 ns
+   * - cts-8
+     - builder at 500 um / trees by place
+     - 3.63 / 2.92 ns
+     - 4.27 / 3.57 ns
+   * - cts-9
+     - shortest chain to each tap
+     - 2.77 ns
+     - 3.43 ns
+   * - cts-10
+     - clock wires on Metal4 and Metal5
+     - 2.27 ns
+     - 2.77 ns
+   * - cts-11
+     - macro pins behind their own buffer, divided roots split
+     - 2.27 ns
+     - 2.77 ns
+
+Balancing in cts-11 put eleven of the twelve taps behind delay cells (the transform engine sets the
+target) and brought clk_core to a mean of 2.415 ns and a maximum of 2.766 ns, clk_half to 2.54 to
+2.59 ns and clk_qtr to 2.33 to 2.64 ns after two landing cells.

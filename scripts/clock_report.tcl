@@ -88,6 +88,9 @@ if {[catch {
     read_db $database
     source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 
+    # the flow routes clock nets on Metal4 and Metal5, which an estimate without SPEF then assumes too
+    set_wire_rc -clock -layer Metal4
+
     # functional constraints with propagated clocks
     set ::clock_tree_built 1
     read_sdc constraints/tetbury_ce.func.sdc

@@ -1,0 +1,111 @@
+======================
+Views and their read-back
+======================
+
+Run views-1 built the hand-off views with ``make views`` from a copy of the placed database of the
+flow of commit 02f2560 (supplies connected by flow/supplies.tcl first, since the placed database's
+repair buffers have none) and read them back with ``scripts/views_check.py``. No final database
+existed, so the final SPEF copies, the typical extraction, the flat timing from extracted parasitics
+and the propagated-clock arcs were not exercised. Clocks were ideal. The check took 3.5 minutes and
+passed.
+
+Two problems were found while the views were written:
+
+* ``write_timing_model`` keeps arcs only for clocks that have a port, so every ``syn_*`` and
+  ``dmp_*`` arc (97 port bits) was missing. clk_half and clk_qtr are now defined for the model on
+  their multiplexers' outputs with clk_core as master, stopped at the port's loads so that clk_core's
+  own registers are unaffected. With the port carrying more than one clock, the model loses clk_core's
+  clock-tree path, so a first model written with the plain constraints supplies that pin group.
+* The abstract's obstructions ended 22.7 um short of the outline, so the abstract session adds
+  obstructions over the whole outline on Metal1 to TopMetal1 and leaves TopMetal2 free.
+
+What each view showed on read-back:
+
+* GDS (KLayout): one top cell ``tetbury_ce``, 34 layer and datatype pairs, nothing on TopVia2 or
+  TopMetal2, extent inside the abstract's outline.
+* LEF (OpenROAD): 163 signal pins on Metal2 or Metal3, VDD and VSS on TopMetal1 only, Metal1 to
+  TopMetal1 obstructed over the whole outline.
+* Liberty (OpenSTA, each corner alone): the ports equal the LEF's pins, the supply pins the
+  abstract's, each file at its corner's temperature, all 143 functional port bits with arcs.
+* Netlists (OpenSTA, and the supply netlist parsed): both link with 143,038 cells; every instance of
+  the supply netlist connects to VDD and VSS.
+* SPEF (OpenSTA): no loaded net without parasitics apart from 130 clock nets, which are allowed only
+  while clocks are ideal.
+* Boundary SDC: both modes read on the abstract with no name that matches nothing.
+
+Port slacks in ns at the slow and fast corners: the flat block with its own constraints, the views
+in the chip harness (the block's Liberty and LEF, a divide-by-4 and a divide-by-2 neighbour loaded
+by ``div_sync``, a chip buffer on each clock), and the Liberty under the boundary SDC.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Check
+     - Block
+     - Harness
+     - Boundary
+   * - syn_*
+     - setup
+     - 18.458 / 19.691
+     - 17.985 / 19.494
+     - 18.564 / 19.738
+   * - syn_*
+     - hold
+     - 0.313 / 0.098
+     - 0.583 / 0.204
+     - 0.297 / 0.095
+   * - dmp_ready
+     - setup
+     - 6.408 / 8.173
+     - 5.971 / 7.975
+     - 6.551 / 8.219
+   * - dmp_ready
+     - hold
+     - 0.800 / 0.325
+     - 1.074 / 0.446
+     - 0.788 / 0.337
+   * - dmp_* outputs
+     - setup
+     - 8.532 / 9.026
+     - 8.713 / 9.088
+     - 8.427 / 8.979
+   * - dmp_* outputs
+     - hold
+     - 0.563 / 0.219
+     - 0.066 / 0.013
+     - 0.645 / 0.257
+   * - div_sync
+     - setup
+     - 4.057 / 4.421
+     - 3.970 / 4.371
+     - 4.095 / 4.430
+   * - div_sync
+     - hold
+     - 0.455 / 0.174
+     - 0.308 / 0.117
+     - 0.434 / 0.176
+   * - reg_* inputs
+     - hold
+     - 0.363 / 0.116
+     - 0.349 / 0.113
+     - 0.354 / 0.115
+   * - resets
+     - setup
+     - 9.446 / 9.780
+     - 8.131 / 9.154
+     - 9.450 / 9.771
+
+In the harness the neighbours' divided clocks come out of a real divider register and buffer, about
+0.45 ns (slow) or 0.2 ns (fast) after the clk_core edge, where the block's budgets count from the
+ideal edge: the inputs lose that much setup and gain it as hold, and the ``dmp_*`` outputs gain setup
+and lose hold at the demapper. ``div_sync`` and ``scan_in`` lose about 0.13 ns of hold to the 5%
+derate on the clk_core pin's driver in the harness, which takes 1.3 ns here because the placed
+block's clk_core pin still carries 1.13 pF of unbuffered clock net; the reset bound counts from the
+same pin. The boundary constraints reproduce the block's own budgets within about 0.1 ns.
+
+Each check was seen to fail once on a damaged copy of the views: a deleted file, a TopMetal2 shape in
+the LEF or the GDS, a gap in an obstruction, a pin moved to another layer, a truncated Liberty, a
+Liberty written with the plain constraints, one port bit without arcs, a Liberty at the wrong
+corner, a missing supply pin, a renamed top cell, a SPEF without one net, a netlist without one
+instance or one supply connection, and a misspelt port in the boundary SDC.
