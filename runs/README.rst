@@ -500,3 +500,53 @@ are beside this file. layout.png is the routed picture of run final-6
      -
      - 25 of 30 (all, bar 85%) and 14 of 20; the same five survivors, each breaking a rule of the specification that the bench may not check inside the design
      - mutants.rst
+   * - place-7
+     - commit 02f2560 (RTL of 73a9738), outline frozen at final-6's
+     - placement
+     - -0.060 ns
+     - not reported
+     - -0.067 ns (not repaired)
+     - not routed
+     - not routed
+     - 4.73 mm2, 58% of the core
+     - clock_tree_designed.rst
+   * - cts-7 to cts-11
+     - place-7, trial clock stages in scratch folders
+     - clock tree, before setup repair
+     -
+     -
+     -
+     - not routed
+     - not routed
+     - clk_core mean 3.69, 3.63 / 2.92, 2.77, 2.27, 2.27 ns after the leaf trees
+     - clock_tree_designed.rst
+   * - cts-12
+     - commit 1a5627b
+     - clock tree, both modes' repairs
+     - -0.109 ns (2 endpoints)
+     - -0.2 ns (end)
+     - +0.031 ns
+     - not routed
+     - not routed
+     - 442 hold buffers in shift, 280 in func; clock report (estimated): insertion 2.83, 2.53, 2.68 ns, skew 0.52 ns in clk_core, crossing skew 0.29 ns
+     - clock_tree_designed.rst
+   * - views-1
+     - commit 02f2560, placed database
+     - views and their read-back
+     -
+     -
+     -
+     -
+     -
+     - every view read back; port slacks of the harness within 0.5 ns of the block's (1.3 ns on the reset bound)
+     - views_readback.rst
+   * - ci-7
+     - commit 9028d2f, clean clone
+     - lock, design, bench, coverage, mutants and the model check beside placement, early sign-off, floorplan and chain check
+     -
+     -
+     -
+     - not routed
+     - not routed
+     - 39 min 19 s, rc 0, on a machine running the flow and another job beside it; mutants 1,312 s, placement 961 s; 25 of 30 (all, open), control passes
+     -
