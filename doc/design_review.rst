@@ -73,7 +73,8 @@ are named by their plusargs.
      - serious
      - the phase reaches the boundary as ``div_sync``; each divided port's edge is stated against
        clk_core and ``div_sync``.
-     - interface specification, Clocks; the abstract read at chip level (not yet run)
+     - interface specification, Clocks; the abstract read at chip level in a harness with the
+       neighbours' dividers (run views-1, on the placed database; not yet run on the final views)
    * - R10
      - CONV and T_H share u_cir and u_ch.
      - minor
