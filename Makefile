@@ -161,5 +161,5 @@ ci-function:
 	python3 model/check_model.py
 
 ci-layout: place
-	$(SIGNOFF) --early $(BUILD)/place/place.odb -j 2 --out build/signoff/ci-early
+	$(SIGNOFF) --early $(BUILD)/place/place.odb -j 4 --out build/signoff/ci-early
 	BUILD=$(BUILD) $(OPENROAD) scripts/check_floorplan.tcl

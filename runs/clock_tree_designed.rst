@@ -208,3 +208,52 @@ endpoints.
 Balancing in cts-11 put eleven of the twelve taps behind delay cells (the transform engine sets the
 target) and brought clk_core to a mean of 2.415 ns and a maximum of 2.766 ns, clk_half to 2.54 to
 2.59 ns and clk_qtr to 2.33 to 2.64 ns after two landing cells.
+
+Run cts-12 ran the committed stage in the flow. Hold repair in shift added 442 buffers (2,791 with
+the builder's tree in cts-5) and 280 in func, and setup repair left -0.109 ns at two capture registers
+of the memory steering. Global routing (grt-7) met setup (+0.048 ns) and hold (+0.050 ns) with no
+overflow, and detailed routing (route-7) ended with no violation after 62 minutes, twice the time of
+route-6, since every clock net now reaches Metal4.
+
+The clock report on the routed database of route-7, extracted by the flow's final stage in a scratch
+folder before any ECO (run own-3):
+
+.. code-block:: text
+
+   insertion clk_core          3.176 ns  3.000 ns  FAIL  u_transform_engine/u_kernel20/history[541]$_DFF_PN0_/CLK
+   insertion clk_half          2.523 ns  3.600 ns  ok    u_frame_sequencer/drain/buffer[117]$_DFFE_PN0P_/CLK
+   insertion clk_qtr           2.616 ns  3.600 ns  ok    u_frame_writer/fb_lanes[2]$_DFFE_PN0P_/CLK
+   skew clk_core               0.798 ns  0.500 ns  FAIL  u_transform_engine/u_kernel20/history[541]$_DFF_PN0_/CLK 3.176, u_register_port/frames_done[7]$_DFF_PN0_/CLK 2.378
+   skew clk_half               0.063 ns  0.500 ns  ok
+   skew clk_qtr                0.301 ns  0.500 ns  ok
+   crossing skew               0.343 ns  0.600 ns  ok    clk_qtr u_frame_writer/fb_data[28]$_DFFE_PN0P_/CLK 2.394 to clk_core u_fb0/u_macro/A_CLK 2.736
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (routed, extracted, slow corner)
+     - Limit
+     - own-2 (final-6)
+     - own-3 (route-7)
+   * - insertion, clk_core
+     - 3.0 ns
+     - 5.36 ns
+     - 3.18 ns
+   * - insertion, clk_half and clk_qtr
+     - 3.6 ns
+     - 4.50 and 4.43 ns
+     - 2.52 and 2.62 ns
+   * - skew, clk_core, clk_half, clk_qtr
+     - 0.5 ns
+     - 1.66, 0.19, 0.59 ns
+     - 0.80, 0.06, 0.30 ns
+   * - crossing skew
+     - 0.6 ns
+     - 1.25 ns
+     - 0.34 ns
+
+The divided trees and the crossings now meet their limits. clk_core misses by 0.18 ns of insertion
+and 0.30 ns of skew: taps are balanced on their sinks' mean arrival, and inside the transform engine
+the register banks behind their own gates land up to 0.8 ns after the earliest registers of the
+ungated taps. Balancing on the latest arrival of each tap rather than the mean, and the engine's
+gated branch against its direct one by the same rule, is the next step; it is not done.

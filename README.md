@@ -13,36 +13,40 @@ through scan stitching, clock trees, routing and GDS.
 
 ## Targets and results
 
-The physical figures come from the flow of commit 9da7ed6 on the RTL of commit 73a9738 (runs
-place-6 to eco-10 and final-6), the sign-off run signoff-3 on that database and GDS, and the own
-checks of run own-2. Commit 6465a53 later moved three declarations in frame_writer.sv without
-changing the logic. The function figures come from run ci-5 on a clean clone of commit 789b85a.
-signoff-3 finished every check, and its figures are in runs/signoff.csv. runs/README.rst lists
-every run.
+The flow was rerun from synthesis on the RTL of commit 73a9738 with the outline frozen and the clock
+tree built by hand (flow of commit 1a5627b, runs place-7 to route-7). That pass reached the routed
+database; its ECO and final views were not reached in the time available, so its figures are those of
+the routed database extracted by the final stage's script in a scratch folder: the clock report
+(run own-3), a partial sign-off run on the slack, clocks, electrical and antenna checks (signoff-4),
+the scan shift and the idle-power checks. Those figures come before any ECO. The figures that need
+the whole run (gate-level simulation, equivalence, DRC, LVS, power, IR drop) are still those of the
+whole run signoff-3 on final-6 (flow of commit 9da7ed6, runs place-6 to eco-10), and each row names
+its run. The function figures come from run ci-7 on a clean clone of commit 9028d2f. runs/README.rst
+lists every run, and runs/signoff.csv holds signoff-3's figures.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Frame with one refinement, sample 254 of the next header to the last soft symbol | at most 52,000 core cycles | 48,650 | ci-5, bench run workload |
-| Bit-exact output against the reference model | every soft symbol and channel state | 12 of 12 bench runs pass, 7 cases | ci-5 |
+| Frame with one refinement, sample 254 of the next header to the last soft symbol | at most 52,000 core cycles | 48,650 | ci-7, bench run workload |
+| Bit-exact output against the reference model | every soft symbol and channel state | 12 of 12 bench runs pass, 7 cases | ci-7 |
 | Gate-level simulation, zero delay | every run on both netlists | 24 of 24 | signoff-3 |
-| Coverage of the RTL | 90% of lines and branches | 95.5% of lines, 90.4% of branches | ci-5 |
-| Mutants caught | 85% of 30, 70% of 20 | 25 of 30, 14 of 20 | ci-5 |
-| Setup, extracted | 0 ns or more | -0.374 ns at the slow corner, 48 endpoints (TNS -7.93 ns), in the transform engine and the correction queue; the flow reads the same | signoff-3, final-6 |
-| Hold, extracted | 0 ns or more | -0.660, -0.421 and -0.263 ns at the slow, typical and fast corners, all at the u_cir macro's inputs | signoff-3, final-6 |
-| Slew, capacitance and fanout limits | none over | 42 pins over slew (worst 3.25 ns against 2.51 ns), 19 over capacitance, none over fanout | signoff-3, final-6 |
-| Insertion delay, clk_core | at most 3.0 ns | 5.36 ns, at the u_cir macro's clock pin | own-2, clock report on final-6 |
-| Insertion delay, clk_half and clk_qtr, from the clk_core pin | at most 3.6 ns | 4.50 and 4.43 ns | own-2 |
-| Skew within clk_core, clk_half, clk_qtr | at most 0.5 ns | 1.66, 0.19, 0.59 ns | own-2 |
-| Skew between core and divided arrivals at 514 crossing register pairs | at most 0.6 ns | 1.25 ns, at the u_cir macro's clock pin | own-2 |
+| Coverage of the RTL | 90% of lines and branches | 95.5% of lines, 90.4% of branches | ci-7 |
+| Mutants caught | 85% of 30, 70% of 20 | 25 of 30, 14 of 20 | ci-7 |
+| Setup, extracted | 0 ns or more | -1.305 ns at the slow corner, 20 endpoints (TNS -5.67 ns), in the transform engine, before the ECO (route-7); -0.374 ns after the ECO in final-6 | signoff-4; signoff-3 |
+| Hold, extracted | 0 ns or more | -0.087, -0.084 and -0.070 ns at the slow, typical and fast corners in func, -0.158 ns in shift, at the u_fb2 macro's inputs, before the ECO | signoff-4 |
+| Slew, capacitance and fanout limits | none over | 71 pins over slew (worst 3.20 ns against 2.51 ns), 10 over capacitance, before the ECO | signoff-4 |
+| Insertion delay, clk_core | at most 3.0 ns | 3.18 ns, in the transform engine (5.36 ns in final-6) | own-3, clock report on route-7 |
+| Insertion delay, clk_half and clk_qtr, from the clk_core pin | at most 3.6 ns | 2.52 and 2.62 ns | own-3 |
+| Skew within clk_core, clk_half, clk_qtr | at most 0.5 ns | 0.80, 0.06, 0.30 ns | own-3 |
+| Skew between core and divided arrivals at 514 crossing register pairs | at most 0.6 ns | 0.34 ns | own-3 |
 | Utilization at the floorplan, aspect ratio | 52%, 1.4:1 | 52.0%, 1.399 | own-2, floorplan check |
-| Scan chains | eight, none ending on a synchronizer's first stage | eight, 18,254 flops, shift simulation passes on the final netlist | own-2 |
+| Scan chains | eight, none ending on a synchronizer's first stage | eight, 18,254 flops, shift simulation passes on the routed netlist | own-3 |
 | Control outputs known after reset, four-state simulation of the RTL | no X or Z | dmp_valid, dmp_first, reg_ack known | own-2 |
-| Detailed routing, Metal2 to Metal5 | no violation | 0 violations | route-6, eco-10 |
+| Detailed routing, Metal2 to Metal5 | no violation | 0 violations, 62 min | route-7 |
 | DRC and LVS | no marker, no mismatch | pass (main rules; the kit's extra rules left out as at a release) | signoff-3 |
-| Antennas | none | 2 nets over the ratio | signoff-3 |
+| Antennas | none | 56 nets over the ratio before the ECO's antenna round (2 after it in final-6) | signoff-4; signoff-3 |
 | Cells | setting 235,000 (twice the measured size); the size check allows 352,500 | 117,500 with buffers and ties aside | signoff-3 |
 | Outline | frozen at the die of final-6, at most 8,370,000 um2 | 3,408.96 x 2,453.22 um (8,362,930 um2) | final-6 |
-| Idle power, standard cells, extracted | at most 15% of full load | 5.04% (8.08 mW against 160.2 mW); at most 10.0% with the workload's propagated activity held still | own-2 |
+| Idle power, standard cells, extracted | at most 15% of full load | 3.97% (5.82 mW against 146.4 mW); at most 8.5% with the workload's propagated activity held still | own-3, on route-7 |
 | Static IR drop | at most 3% per rail | 0.06% (0.72 mV), with the supplies taken as ideal at the block's TopMetal1 pin shapes | signoff-3 |
 | Power, workload run, all cells and macros | none stated | 113.0 mW | signoff-3 |
 
@@ -54,27 +58,36 @@ sign-off runs signoff-1 and signoff-2, and the port skew at the divider), and co
 (declarations that the reset check's elaboration refused; no logic changed). Every later RTL change
 needs such a reason too.
 
-Closed: the specification, interface and review record in doc/; the bit-exact reference model and
-its cases; the full RTL at LANES = 12; the self-checking testbench with the workload figure, at 90%
-coverage; the constraints for both modes; the flow from synthesis to GDS with scan stitching, the
-designed clock tree (early divider tap, divided trees landed on the core tree, clock nets held to
-the fanout limit), repair at global route, an ECO stage on the routed database, antenna diodes at
-the macros, routing and fill; `make signoff`; the project's own checks; `make ci`, which runs
-coverage and mutants as well; and a whole sign-off run (signoff-2) on a routed database and its
-GDS, in both modes at every corner, with drc and lvs passing and every miss on the pending list.
+Closed: the specification, interface, integration notes and review record in doc/; the bit-exact
+reference model and its cases; the full RTL at LANES = 12; the self-checking testbench with the
+workload figure, at 90% coverage; the constraints for both modes; the size setting corrected to the
+measured 117,500 cells and the outline frozen at the die of final-6; the flow from synthesis to GDS
+with scan stitching, a clock tree built by hand (a repeater chain from the clk_core pin to each root
+gate and tap, gates at their sinks' centre behind a strong buffer, trees by place eight loads a level,
+taps balanced by delay cells, the divider and both bypass multiplexers on the early tap, clock nets on
+Metal4 and Metal5), repair at global route, an ECO stage on the routed database, antenna diodes at the
+macros, routing and fill; the hand-off views (`make views`) and their read-back check, run so far on
+the placed database (views-1); `make signoff`; the project's own checks; and `make ci`, which runs the
+function checks beside the flow through placement.
 
-The whole run signoff-3 on final-6 judged the changed RTL's database and GDS. It ended SIGNOFF FAIL
-only because the pending file still listed gatesim, power and ir: gate-level simulation now passes
-every run on both netlists, and power and IR drop run and pass their items, so those rows are
-removed. drc and lvs pass, and crossings, equivalence and the constraints' checks pass. Open, each with its figure in
-signoff/pending: setup in the transform engine and hold at the u_cir macro's inputs, whose clock pin
-arrives late because its root clock gate drives a long wire (runs/clock_tree_designed.rst), which
-also fails the own clock report's insertion and skew figures; slew and capacitance on 61 pins; two
-antenna nets; the port skew in shift, where the bypass multiplexers' clk_core inputs hang at core-tree
-leaves; the whole-design mutant draw at 25 of 30, whose survivors can't be seen at the ports
-(runs/mutants.rst). The ECO stage reroutes the whole
-design, clock nets too, so its repairs are judged on wires that it then replaces
-(runs/routing_first.rst).
+With the new tree, the divided trees' insertion (2.52 and 2.62 ns), the skew within clk_half and
+clk_qtr and the crossing skew (0.34 ns) meet their limits on the routed database, and shift's hold
+repair after the tree fell from 2,791 to 442 buffers (runs/clock_tree_designed.rst). Open, each with
+its figure in signoff/pending:
+
+* clk_core's insertion (3.18 ns against 3.0) and skew (0.80 ns against 0.5): the transform engine's
+  register banks behind their own gates land up to 0.8 ns after the earliest ungated registers.
+* Setup, hold, slew, capacitance and antennas on the routed database of route-7 before any ECO
+  (signoff-4): the pass did not reach the ECO stage. The ECO stage as committed removes every signal
+  wire and routes the whole design again, clock nets included, so its repairs are judged on wires that
+  it then replaces (runs/routing_first.rst); an ECO that keeps the untouched wires is being tried
+  (runs/eco_incremental.rst).
+* IR drop with the supplies taken only where the chip's TopMetal2 straps cross the block's TopMetal1
+  stripes has not been run; signoff-3's 0.06% takes the whole pin shapes as ideal sources.
+* The whole-design mutant draw at 25 of 30: the five survivors break rules that the specification
+  now states, but the sign-off's design check refuses a bench that reaches inside the design, and the
+  ports can't show them (runs/mutants.rst).
+* Release 1.0 has not been made: no whole `make signoff` has run on one commit with the new tree.
 
 ## Use
 
