@@ -550,3 +550,43 @@ are beside this file. layout.png is the routed picture of run final-6
      - not routed
      - 39 min 19 s, rc 0, on a machine running the flow and another job beside it; mutants 1,312 s, placement 961 s; 25 of 30 (all, open), control passes
      -
+   * - grt-7
+     - commit 1a5627b
+     - global route with repair
+     - +0.048 ns
+     - 0
+     - +0.050 ns
+     - 0
+     - not routed
+     - 3,320 antenna diodes at the macros
+     - clock_tree_designed.rst
+   * - route-7
+     - commit 1a5627b
+     - detailed route, 62 min; extracted by the final stage's script in a scratch folder, no ECO
+     - -1.305 ns
+     - not reported
+     - -0.080 ns
+     - 0
+     - 0
+     - 61 antenna pin violations by check_antennas
+     - clock_tree_designed.rst
+   * - own-3
+     - route-7, extracted
+     - the own clock report, scan shift and idle power
+     -
+     -
+     -
+     -
+     -
+     - clock report fails (clk_core insertion 3.18 ns, skew 0.80 ns); scan shift passes (208 s); idle power 3.97% passes
+     - clock_tree_designed.rst
+   * - signoff-4
+     - route-7, extracted, commit 88fb199's configuration
+     - sign-off, only slack, clocks, electrical and antenna
+     - -1.305 ns
+     - -5.665 ns
+     - -0.070 ns (func), -0.158 ns (shift)
+     - 0
+     -
+     - 71 slew and 10 capacitance pins, 56 antenna nets; a partial run, no sign-off
+     - clock_tree_designed.rst
