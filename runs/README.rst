@@ -581,7 +581,7 @@ are beside this file. layout.png is the routed picture of run final-6
      - clock report fails (clk_core insertion 3.18 ns, skew 0.80 ns); scan shift passes (208 s); idle power 3.97% passes
      - clock_tree_designed.rst
    * - signoff-4
-     - route-7, extracted, commit 88fb199's configuration
+     - route-7, extracted, configuration of commit 9028d2f
      - sign-off, only slack, clocks, electrical and antenna
      - -1.305 ns
      - -5.665 ns
