@@ -653,6 +653,28 @@ Metal4, so row macros are crossed by Metal5 stripes and column macros by TopMeta
 static drop limit is 3% on each rail, fed where the chip's TopMetal2 straps cross the block's
 TopMetal1 stripes at a 150 um pitch. The limit is the block's share; the chip's own drop adds to it.
 
+The chip's TopMetal2 straps run east-west, and the block assumes them at the positions below,
+measured from the die's south edge. The two rails alternate, as the block's TopMetal1 stripes do, so
+the strap centres lie on a 75 um grid with VDD on its odd lines. Each strap must be joined to every
+TopMetal1 stripe and ring side of its own net that it crosses, and these crossings are the feed
+points of the drop analysis. The die's height of 2,453.22 um holds 16 straps of each rail.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Strap layer
+     - Pitch
+     - First strap centre above the die's south edge
+   * - VDD
+     - TopMetal2, east-west
+     - 150 um
+     - 75 um
+   * - VSS
+     - TopMetal2, east-west
+     - 150 um
+     - 150 um
+
 Scan
 ====
 

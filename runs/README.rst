@@ -590,3 +590,13 @@ are beside this file. layout.png is the routed picture of run final-6
      -
      - 71 slew and 10 capacitance pins, 56 antenna nets; a partial run, no sign-off
      - clock_tree_designed.rst
+   * - ir-1
+     - stages of commit ad00b69, routed in a scratch folder, no ECO
+     - sign-off, only the IR check, with sources at the chip's strap crossings
+     -
+     -
+     -
+     - 0
+     -
+     - drop 0.050% on VDD, 0.036% on VSS (at most 3%)
+     - ir_straps.rst

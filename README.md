@@ -19,7 +19,7 @@ database; its ECO and final views were not reached in the time available, so its
 the routed database extracted by the final stage's script in a scratch folder: the clock report
 (run own-3), a partial sign-off run on the slack, clocks, electrical and antenna checks (signoff-4),
 the scan shift and the idle-power checks. Those figures come before any ECO. The figures that need
-the whole run (gate-level simulation, equivalence, DRC, LVS, power, IR drop) are still those of the
+the whole run (gate-level simulation, equivalence, DRC, LVS, power) are still those of the
 whole run signoff-3 on final-6 (flow of commit 9da7ed6, runs place-6 to eco-10), and each row names
 its run. The function figures come from run ci-7 on a clean clone of commit 9028d2f. runs/README.rst
 lists every run, and runs/signoff.csv holds signoff-3's figures.
@@ -47,7 +47,7 @@ lists every run, and runs/signoff.csv holds signoff-3's figures.
 | Cells | setting 235,000 (twice the measured size); the size check allows 352,500 | 117,500 with buffers and ties aside | signoff-3 |
 | Outline | frozen at the die of final-6, at most 8,370,000 um2 | 3,408.96 x 2,453.22 um (8,362,930 um2) | final-6 |
 | Idle power, standard cells, extracted | at most 15% of full load | 3.97% (5.82 mW against 146.4 mW); at most 8.5% with the workload's propagated activity held still | own-3, on route-7 |
-| Static IR drop | at most 3% per rail | 0.06% (0.72 mV), with the supplies taken as ideal at the block's TopMetal1 pin shapes | signoff-3 |
+| Static IR drop | at most 3% per rail | 0.050% on VDD (0.60 mV), 0.036% on VSS, fed only where the chip's TopMetal2 straps (150 um pitch) cross the TopMetal1 stripes | ir-1 |
 | Power, workload run, all cells and macros | none stated | 113.0 mW | signoff-3 |
 
 ## Status
@@ -82,8 +82,8 @@ its figure in signoff/pending:
   wire and routes the whole design again, clock nets included, so its repairs are judged on wires that
   it then replaces (runs/routing_first.rst); an ECO that keeps the untouched wires is being tried
   (runs/eco_incremental.rst).
-* IR drop with the supplies taken only where the chip's TopMetal2 straps cross the block's TopMetal1
-  stripes has not been run; signoff-3's 0.06% takes the whole pin shapes as ideal sources.
+* IR drop fed only at the chip's TopMetal2 straps reads 0.050% (run ir-1), but on a routed database
+  of the previous tree; it has not been repeated on the new one (runs/ir_straps.rst).
 * The whole-design mutant draw at 25 of 30: the five survivors break rules that the specification
   now states, but the sign-off's design check refuses a bench that reaches inside the design, and the
   ports can't show them (runs/mutants.rst).
@@ -105,6 +105,7 @@ off.
 | `make signoff` | every stage to GDS and the views, then the whole `signoff` run and the project's own checks, each run even when another fails |
 | `python3 model/generate_cases.py` | rewrites the test cases in `tests/cases/` |
 | `python3 model/check_model.py` | checks the model and that the committed cases are current |
+| `openroad -no_init -no_splash -exit scripts/power_sources.tcl` | rewrites the IR drop's feed points at the end of `signoff/tetbury_ce.toml`, where the chip's straps cross the TopMetal1 stripes of `pdn.odb`; rerun it after a change to the grid or the outline |
 
 The project's own checks, each of which fails when it can't run:
 
@@ -131,6 +132,6 @@ a script must not be edited until its stage has finished.
 | `tests/cases/` | generated stimulus and expected outputs |
 | `constraints/` | SDC for the functional and scan-shift modes |
 | `flow/` | ORFS synthesis settings and the project's stages from floorplan to final views |
-| `scripts/` | the project's own checks and the generator of the integration notes' pin table |
+| `scripts/` | the project's own checks, the generator of the integration notes' pin table and the IR drop's feed points |
 | `signoff/` | the sign-off configuration, the locked limits and the list of open items |
 | `runs/` | the table of runs, a record of each run that decided something, and the layout picture |
