@@ -38,7 +38,7 @@ INPUTS_place = flow/place.tcl flow/scan_stitch.tcl flow/clock_root.tcl flow/corn
 INPUTS_cts = flow/cts.tcl flow/cts_shift.tcl flow/cts_hold.tcl flow/clock_balance.tcl flow/clock_trunk.tcl flow/clock_root.tcl flow/session.tcl flow/corners.tcl flow/slack_log.tcl flow/config.mk $(SDC) $(BUILD)/place/place.odb
 INPUTS_grt = flow/grt.tcl flow/session.tcl flow/supplies.tcl flow/corners.tcl flow/slack_log.tcl flow/config.mk $(SDC) $(BUILD)/cts/cts.odb
 INPUTS_route = flow/route.tcl flow/supplies.tcl $(BUILD)/grt/grt.odb
-INPUTS_eco = flow/eco.tcl flow/eco_shift.tcl flow/session.tcl flow/extract.tcl flow/supplies.tcl flow/corners.tcl flow/slack_log.tcl flow/config.mk $(SDC) $(BUILD)/route/route.odb
+INPUTS_eco = flow/eco.tcl flow/eco_shift.tcl flow/eco_extract.tcl flow/eco_cells.tcl flow/session.tcl flow/extract.tcl flow/supplies.tcl flow/corners.tcl flow/slack_log.tcl flow/config.mk $(SDC) $(BUILD)/route/route.odb
 INPUTS_final = flow/final.tcl flow/extract.tcl flow/corners.tcl flow/slack_log.tcl flow/config.mk $(SDC) $(BUILD)/eco/eco.odb
 
 $(BUILD)/floorplan/inputs.sha: $(BUILD)/synth/1_synth.odb
@@ -88,9 +88,10 @@ $(BUILD)/grt/grt.odb: $(BUILD)/grt/inputs.sha
 $(BUILD)/route/route.odb: $(BUILD)/route/inputs.sha
 	$(RUN)
 
-# the last slew, setup, hold and antenna misses, repaired on the routed database with the extracted wires,
-# shift's hold first and then the functional mode, which routes the design again
+# the last slew, setup, hold and antenna misses, repaired on the routed database with the extracted wires:
+# extraction alone, shift's hold, then the functional mode, which routes again only the changed nets
 $(BUILD)/eco/eco.odb: $(BUILD)/eco/inputs.sha
+	$(OPENROAD) flow/eco_extract.tcl 2>&1 | tee $(@D)/eco_extract.log
 	$(OPENROAD) flow/eco_shift.tcl 2>&1 | tee $(@D)/eco_shift.log
 	$(RUN)
 

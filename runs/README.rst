@@ -600,3 +600,13 @@ are beside this file. layout.png is the routed picture of run final-6
      -
      - drop 0.050% on VDD, 0.036% on VSS (at most 3%)
      - ir_straps.rst
+   * - eco-11
+     - route-7, trial ECO in a scratch folder, func only, 4 threads
+     - incremental ECO: 555 cells, 1,170 nets routed again
+     - -0.175 ns before the router (new nets estimated)
+     -
+     - +0.050 ns before the router
+     -
+     - 0 after 5 router iterations, 31 min
+     - 113 antenna nets (no antenna round)
+     - eco_incremental.rst

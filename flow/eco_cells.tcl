@@ -1,0 +1,64 @@
+# Placed cells are held FIRM while a repair runs, so that only new and resized cells are legalized,
+# into free sites, and every other cell keeps the wires that reach it.
+proc hold_cells {} {
+    set masters [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set masters [$inst getName] [[$inst getMaster] getName]
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus FIRM
+        }
+    }
+    return $masters
+}
+
+# cells that the repair added or resized, legalized alone; returns the nets that reach them
+proc place_changed_cells {masters} {
+    set block [ord::get_db_block]
+    set changed {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
+            $inst setPlacementStatus PLACED
+            lappend changed $inst
+        }
+    }
+    detailed_placement
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "FIRM"} {
+            $inst setPlacementStatus PLACED
+        }
+    }
+    set nets [dict create]
+    foreach inst $changed {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+                dict set nets [$net getName] 1
+            }
+        }
+    }
+    puts "ECO: [llength $changed] new or resized cells on [dict size $nets] nets"
+    return [dict keys $nets]
+}
+
+# A net's wires are removed, and one of its pins is connected again, so that incremental global
+# routing takes the net as changed and routes it afresh.
+proc unroute {names} {
+    set block [ord::get_db_block]
+    foreach name $names {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} {
+            continue
+        }
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                $iterm disconnect
+                $iterm connect $net
+                break
+            }
+        }
+    }
+}

@@ -1,0 +1,66 @@
+==========================================
+An ECO that keeps the untouched wires
+==========================================
+
+The ECO stage of the flow removes every signal wire and routes the whole design again, clock nets
+included, because the detailed router could not read back its own jogs to off-grid macro and port
+pins (DRT-1010) after an incremental attempt, and because the legalizer had moved existing cells
+under kept wires (1,430,888 violations in the first incremental pass of eco-7). Both causes lie in
+how that attempt was built:
+
+* its database had been written after ``extract_parasitics``, which drops the router's patches, so
+  the jogs that the router had written were gone when it read the wires back;
+* every cell was free during ``detailed_placement``, so the legalizer moved existing cells to make
+  room for new ones, under wires that were kept.
+
+Trial eco-11 ran an ECO built against both causes on the routed database of route-7, in a scratch
+folder with 4 threads, in the functional mode only:
+
+1. the routed wires are extracted in a session of their own, which writes the slow and fast SPEF
+   (scaled as the sign-off scales them) and no database;
+2. a second session reads route.odb and that SPEF, removes the fill, holds every placed cell FIRM,
+   opens incremental global routing, and repairs slew, capacitance, setup and hold;
+3. the cells that the repair added or resized are set free and legalized alone, into free sites, and
+   every other cell is set back to PLACED;
+4. the wires of every net that reaches a new or resized cell are removed, incremental global routing
+   is closed, fill is placed again, and the router runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - route-7
+     - eco-11
+   * - new or resized cells
+     -
+     - 555
+   * - nets routed again
+     -
+     - 1,170 of about 150,000
+   * - setup, slow corner, before the router (new nets estimated)
+     - -1.305 ns
+     - -0.175 ns
+   * - hold, fast corner, before the router
+     - -0.080 ns
+     - +0.050 ns
+   * - router violations after its first iteration
+     - 35,417 (full route)
+     - 5,255
+   * - router iterations to no violation, time
+     - 5, 62 min on 8 threads (full route)
+     - 5, 31 min on 4 threads
+   * - DRT-1010 or other router errors
+     -
+     - none
+   * - antenna nets by check_antennas after the router
+     - 61 pin violations
+     - 113 nets, 121 pins (no antenna round in the trial)
+
+The router read every kept wire back and reached no violation in five iterations: the two causes are
+gone. The trial left out shift's hold and the antenna round, and the fill was placed again before the
+router. The flow's ECO stage now follows the trial: an extraction session that writes only SPEF; a
+shift session that reads route.odb and that SPEF, holds the placed cells, repairs hold, legalizes the
+new cells alone and lists the nets they reach; and the functional session, which opens incremental
+global routing, takes those nets as changed, repairs, legalizes again, removes the wires of every
+changed net, closes global routing, places fill, routes, and runs one antenna round the same way.
+The shift session and the antenna round in that form have not run yet.

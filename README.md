@@ -65,10 +65,11 @@ measured 117,500 cells and the outline frozen at the die of final-6; the flow fr
 with scan stitching, a clock tree built by hand (a repeater chain from the clk_core pin to each root
 gate and tap, gates at their sinks' centre behind a strong buffer, trees by place eight loads a level,
 taps balanced by delay cells, the divider and both bypass multiplexers on the early tap, clock nets on
-Metal4 and Metal5), repair at global route, an ECO stage on the routed database, antenna diodes at the
-macros, routing and fill; the hand-off views (`make views`) and their read-back check, run so far on
-the placed database (views-1); `make signoff`; the project's own checks; and `make ci`, which runs the
-function checks beside the flow through placement.
+Metal4 and Metal5), repair at global route, antenna diodes at the macros, routing and fill, and an
+ECO stage on the routed database (in its new form not yet run, see below); the hand-off views
+(`make views`) and their read-back check, run so far on the placed database (views-1); `make
+signoff`; the project's own checks; and `make ci`, which runs the function checks beside the flow
+through placement.
 
 With the new tree, the divided trees' insertion (2.52 and 2.62 ns), the skew within clk_half and
 clk_qtr and the crossing skew (0.34 ns) meet their limits on the routed database, and shift's hold
@@ -78,10 +79,11 @@ its figure in signoff/pending:
 * clk_core's insertion (3.18 ns against 3.0) and skew (0.80 ns against 0.5): the transform engine's
   register banks behind their own gates land up to 0.8 ns after the earliest ungated registers.
 * Setup, hold, slew, capacitance and antennas on the routed database of route-7 before any ECO
-  (signoff-4): the pass did not reach the ECO stage. The ECO stage as committed removes every signal
-  wire and routes the whole design again, clock nets included, so its repairs are judged on wires that
-  it then replaces (runs/routing_first.rst); an ECO that keeps the untouched wires is being tried
-  (runs/eco_incremental.rst).
+  (signoff-4): the pass did not reach the ECO stage. An ECO that keeps every untouched wire, clock nets
+  included, was tried on route-7 in the functional mode (eco-11): 555 new or resized cells, 1,170 nets
+  routed again, no router violation after 31 minutes and no DRT-1010 (runs/eco_incremental.rst). The
+  flow's ECO stage now works that way, with shift's hold and an antenna round added; in that form the
+  stage has not run yet.
 * IR drop fed only at the chip's TopMetal2 straps reads 0.050% (run ir-1), but on a routed database
   of the previous tree; it has not been repeated on the new one (runs/ir_straps.rst).
 * The whole-design mutant draw at 25 of 30: the five survivors break rules that the specification
