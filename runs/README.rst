@@ -608,5 +608,5 @@ are beside this file. layout.png is the routed picture of run final-6
      - +0.050 ns before the router
      -
      - 0 after 5 router iterations, 31 min
-     - 113 antenna nets (no antenna round)
+     - 113 antenna nets (no antenna round); extracted afterwards: setup -0.162 ns, hold -0.069 ns, 26 slew and 7 capacitance pins
      - eco_incremental.rst

@@ -55,6 +55,15 @@ folder with 4 threads, in the functional mode only:
    * - antenna nets by check_antennas after the router
      - 61 pin violations
      - 113 nets, 121 pins (no antenna round in the trial)
+   * - setup, slow corner, extracted after the router (flow's final stage, scaled as the sign-off)
+     - -1.305 ns
+     - -0.162 ns, in the spill convolver's correction queue
+   * - hold, fast corner, extracted after the router
+     - -0.080 ns
+     - -0.069 ns, ``scan_in[6]`` to u_half_sync's first stage
+   * - pins over the slew and capacitance limits (flow's report, slow corner)
+     - 71 and 10 (signoff-4)
+     - 26 and 7
 
 The router read every kept wire back and reached no violation in five iterations: the two causes are
 gone. The trial left out shift's hold and the antenna round, and the fill was placed again before the

@@ -81,7 +81,8 @@ its figure in signoff/pending:
 * Setup, hold, slew, capacitance and antennas on the routed database of route-7 before any ECO
   (signoff-4): the pass did not reach the ECO stage. An ECO that keeps every untouched wire, clock nets
   included, was tried on route-7 in the functional mode (eco-11): 555 new or resized cells, 1,170 nets
-  routed again, no router violation after 31 minutes and no DRT-1010 (runs/eco_incremental.rst). The
+  routed again, no router violation after 31 minutes and no DRT-1010; extracted afterwards, setup
+  read -0.162 ns and hold -0.069 ns, with 26 slew pins (runs/eco_incremental.rst). The
   flow's ECO stage now works that way, with shift's hold and an antenna round added; in that form the
   stage has not run yet.
 * IR drop fed only at the chip's TopMetal2 straps reads 0.050% (run ir-1), but on a routed database
