@@ -3,9 +3,9 @@ Runs
 ====
 
 Each row is one run of the flow or of the sign-off checks. Records of the runs that decided something
-are beside this file. layout.png is the routed picture of run final-6
-(build/tetbury_ce/final/final.png, written by flow/final.tcl) scaled to 640 pixels with ImageMagick
-(``convert final.png -resize 640x -colors 32 PNG8:layout.png``).
+are beside this file. layout.png is the routed picture after trial ECO eco-11 on route-7
+(written by flow/final.tcl, run on that database in a scratch folder) scaled to 640 pixels with
+ImageMagick (``convert final.png -resize 640x -colors 32 PNG8:layout.png``).
 
 .. list-table::
    :header-rows: 1

@@ -9,7 +9,7 @@ hold two received frames, the transform workspace, the channel response, the dec
 impulse responses. The block is built flat: ORFS synthesis, then the project's own OpenROAD stages
 through scan stitching, clock trees, routing and GDS.
 
-![Routed layout of run final-6: the macro ring, with the logic and its wiring in the middle band](runs/layout.png)
+![Routed layout after trial ECO eco-11 on route-7: the macro ring, with the logic and its wiring in the middle band](runs/layout.png)
 
 ## Targets and results
 
