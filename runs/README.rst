@@ -591,7 +591,7 @@ ImageMagick (``convert final.png -resize 640x -colors 32 PNG8:layout.png``).
      - 71 slew and 10 capacitance pins, 56 antenna nets; a partial run, no sign-off
      - clock_tree_designed.rst
    * - ir-1
-     - stages of commit ad00b69, routed in a scratch folder, no ECO
+     - route-7, copied to a scratch folder, configuration of commit 6bd33db
      - sign-off, only the IR check, with sources at the chip's strap crossings
      -
      -

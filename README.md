@@ -85,8 +85,8 @@ its figure in signoff/pending:
   read -0.162 ns and hold -0.069 ns, with 26 slew pins (runs/eco_incremental.rst). The
   flow's ECO stage now works that way, with shift's hold and an antenna round added; in that form the
   stage has not run yet.
-* IR drop fed only at the chip's TopMetal2 straps reads 0.050% (run ir-1), but on a routed database
-  of the previous tree; it has not been repeated on the new one (runs/ir_straps.rst).
+* IR drop fed only at the chip's TopMetal2 straps reads 0.050% (run ir-1) on route-7, before the
+  ECO; it has not been repeated on a final database (runs/ir_straps.rst).
 * The whole-design mutant draw at 25 of 30: the five survivors break rules that the specification
   now states, but the sign-off's design check refuses a bench that reaches inside the design, and the
   ports can't show them (runs/mutants.rst).
