@@ -18,11 +18,11 @@ set shift_nets [split [string trim [read $shift_file]] \n]
 close $shift_file
 global_route -start_incremental
 unroute $shift_nets
-set masters [hold_cells]
+set held [hold_cells]
 repair_design -slew_margin 30 -cap_margin 20
 repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin 0.05
-set func_nets [place_changed_cells $masters]
+set func_nets [place_changed_cells $held]
 unroute $func_nets
 global_route -end_incremental -congestion_report_file $::env(BUILD)/eco/congestion.rpt
 filler_placement {sg13g2_fill_1 sg13g2_fill_2}

@@ -1,5 +1,7 @@
 # Placed cells are held FIRM while a repair runs, so that only new and resized cells are legalized,
 # into free sites, and every other cell keeps the wires that reach it.
+# Each net's pins are kept as well, since a repair that removes a buffer or swaps pins changes nets
+# whose cells all stay as they were.
 proc hold_cells {} {
     set masters [dict create]
     foreach inst [[ord::get_db_block] getInsts] {
@@ -8,11 +10,23 @@ proc hold_cells {} {
             $inst setPlacementStatus FIRM
         }
     }
-    return $masters
+    return [list $masters [net_pins]]
 }
 
-# cells that the repair added or resized, legalized alone; returns the nets that reach them
-proc place_changed_cells {masters} {
+proc net_pins {} {
+    set pins [dict create]
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] ni {POWER GROUND}} {
+            dict set pins [$net getName] [lsort [lmap iterm [$net getITerms] {$iterm getName}]]
+        }
+    }
+    return $pins
+}
+
+# cells that the repair added or resized, legalized alone; returns the nets that reach them and the
+# nets whose pins changed
+proc place_changed_cells {held} {
+    lassign $held masters before
     set block [ord::get_db_block]
     set changed {}
     foreach inst [$block getInsts] {
@@ -37,7 +51,12 @@ proc place_changed_cells {masters} {
             }
         }
     }
-    puts "ECO: [llength $changed] new or resized cells on [dict size $nets] nets"
+    dict for {name pins} [net_pins] {
+        if {![dict exists $before $name] || [dict get $before $name] ne $pins} {
+            dict set nets $name 1
+        }
+    }
+    puts "ECO: [llength $changed] new or resized cells, [dict size $nets] nets changed"
     return [dict keys $nets]
 }
 

@@ -11,9 +11,9 @@ foreach corner $::env(CORNERS) {
 # Shift's hold is repaired first, in a session of its own because the two modes' constraints can't
 # replace each other. The functional session reroutes the nets that this one changed.
 remove_fillers
-set masters [hold_cells]
+set held [hold_cells]
 repair_timing -hold -hold_margin 0.05
 set log [open $::env(BUILD)/eco/shift_nets.txt w]
-puts $log [join [place_changed_cells $masters] \n]
+puts $log [join [place_changed_cells $held] \n]
 close $log
 write_db $::env(BUILD)/eco/shift.odb

@@ -72,4 +72,9 @@ shift session that reads route.odb and that SPEF, holds the placed cells, repair
 new cells alone and lists the nets they reach; and the functional session, which opens incremental
 global routing, takes those nets as changed, repairs, legalizes again, removes the wires of every
 changed net, closes global routing, places fill, routes, and runs one antenna round the same way.
-The shift session and the antenna round in that form have not run yet.
+The shift session and the antenna round in that form have not run yet. The stage also routes again
+every net whose pins changed, found by comparing each net's pins before and after the repair: a
+removed buffer or a pin swap changes nets whose cells all stay as they were, and the trial, which
+took only the nets of new and resized cells, would have left such a net with its old wires (its repair
+removed no buffer). That comparison was seen to take a net whose pin was disconnected, with no cell
+changed, on the database of cts-12; it has not run in an ECO.
