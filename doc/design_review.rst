@@ -151,5 +151,6 @@ are named by their plusargs.
      - minor
      - the core's rails take stacked vias straight to vertical TopMetal1 stripes at the macros'
        pitch; Metal5 stripes are kept over the row macros, whose Metal4 supply pins they cross.
-     - power grid stage (check_power_grid on both nets); static IR drop not yet run
+     - power grid stage (check_power_grid on both nets); static IR drop fed at the chip's straps,
+       0.050% on VDD and 0.036% on VSS against 3% (run ir-1, on the routed database before the ECO)
 

@@ -647,9 +647,11 @@ With no frame in hand and nothing arriving at the synchronizer ports, no macro c
 macro's read enable (A_REN) is high only in a cycle that reads the macro, with its chip enable
 (A_MEN) high and its write enable (A_WEN) low, so a write never reads through to the macro's output.
 
-The grid uses Metal1 rails, horizontal Metal5 stripes and vertical TopMetal1 stripes, with the
-block's supply pins on TopMetal1. TopMetal2 belongs to the chip. The SRAM supply pins run along
-Metal4, so row macros are crossed by Metal5 stripes and column macros by TopMetal1 stripes. The
+The grid uses Metal1 rails that take their vias straight to vertical TopMetal1 stripes, and a ring
+on Metal5 and TopMetal1, with the block's supply pins on TopMetal1; Metal5 carries supply only in
+the ring and over the row macros. TopMetal2 belongs to the chip. The SRAM supply pins run along
+Metal4, so row macros are crossed by Metal5 stripes of their own and column macros by the TopMetal1
+stripes. The
 static drop limit is 3% on each rail, fed where the chip's TopMetal2 straps cross the block's
 TopMetal1 stripes at a 150 um pitch. The limit is the block's share; the chip's own drop adds to it.
 
