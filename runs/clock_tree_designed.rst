@@ -257,3 +257,111 @@ and 0.30 ns of skew: taps are balanced on their sinks' mean arrival, and inside 
 the register banks behind their own gates land up to 0.8 ns after the earliest registers of the
 ungated taps. Balancing on the latest arrival of each tap rather than the mean, and the engine's
 gated branch against its direct one by the same rule, is the next step; it is not done.
+
+Third attempt: groups by span, and subtrees balanced inside each tree
+=====================================================================
+
+The routed arrivals of route-7 (slow corner, extracted) were grouped by the head of the tree that
+each register hangs from. The ungated taps, the unit gates and the engine's local gates all land
+between 2.38 and 2.94 ns; the spread that fails the clock report is inside the engine's direct
+branch, one tree of 9,770 registers behind ``clock_gate_8_direct``:
+
+.. code-block:: text
+
+   arrival (ns)   2.40  2.45  2.50  2.55  2.60  2.65  2.70  2.75  2.80  2.85  2.90 to 3.18
+   registers       610  1522  1623  1381  1105   848  1111   736   586   134   114
+
+Its 114 latest registers hang from eight first-level buffers under one second-level buffer. There a
+first-level buffer (sg13g2_buf_8) drives 0.131 pF for five registers, against 0.019 pF for a typical
+one, and its second-level buffer 0.283 pF: the halving by count had put registers several hundred
+microns apart into one group. The clock slew failure of signoff-4 has the same cause, in the clk_qtr
+tree: one first-level buffer drives u_qtr_sync's two registers near the hub and seven frame-writer
+registers up to 1,200 um away (0.314 pF, 259 ps at its output at the slow corner).
+
+Two changes follow from this, both in the clock-tree stage:
+
+* a group of loads is halved again while its bounding box's half perimeter exceeds 200 um at the first
+  level (600 um at the second, and so on), so a far register gets a buffer of its own;
+* inside each tree, the subtrees under its second level (its first, in a tree of two levels) are
+  balanced to the latest one by delay cells ahead of their buffers, the engine's 115 local gates
+  first inside each tree and then against each other, before the gated and direct branches and the
+  taps are balanced as before. The tolerance is 0.06 ns, about half the delay of the smallest delay
+  cell.
+
+The three trials, each on the placed database of place-7 and judged at the clock-tree stage on
+estimated parasitics (scripts/clock_report.tcl with CLOCK_DB on cts.odb):
+
+* cts-13 set the balancing target afresh at each step to the latest mean. A delay cell that
+  overshot by less than the tolerance then became the new target, and the next step delayed the
+  others again: the spread of subtree means stayed at 0.098 ns while 190 to 250 cells were added at
+  each step, and clk_core's mean rose from 2.33 to 2.93 ns and its latest arrival to 3.43 ns. The
+  run was stopped.
+* cts-14 kept the target at the latest mean at the start of balancing. The subtrees settled in four
+  steps (708 delay cells), and the clock report read 3.004 ns insertion and 0.402 ns skew on
+  clk_core. The remaining spread lay between the engine's local gates (2.63 to 3.00 ns), whose trees
+  are one to three levels deep and were not balanced against each other, and a stale target raised
+  both of the engine's branches once.
+* cts-15 balances the local gates against each other as well, and lets the target fall with the
+  latest mean but never rise above its start.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (clock-tree stage, estimated, slow corner)
+     - Limit
+     - cts-12
+     - cts-15
+   * - insertion, clk_core
+     - 3.0 ns
+     - 2.832 ns
+     - 2.926 ns
+   * - skew, clk_core
+     - 0.5 ns
+     - 0.524 ns
+     - 0.220 ns
+   * - insertion, clk_half and clk_qtr
+     - 3.6 ns
+     - 2.534 and 2.683 ns
+     - 2.722 and 2.949 ns
+   * - skew, clk_half and clk_qtr
+     - 0.5 ns
+     - 0.021 and 0.308 ns
+     - 0.021 and 0.159 ns
+   * - crossing skew
+     - 0.6 ns
+     - 0.294 ns
+     - 0.229 ns
+   * - setup after the stage's repair, slow corner
+     - 0 ns
+     - -0.109 ns
+     - +0.002 ns
+   * - hold buffers, shift and func
+     -
+     - 442 and 280
+     - 337 and 229
+
+On route-7, routing and extraction added 0.34 ns to clk_core's insertion and 0.27 ns to its skew
+against cts-12's estimate, so cts-15's insertion is not expected to meet 3.0 ns once routed: the
+engine's registers sit four buffer levels below a gate that is itself three repeaters from the pin,
+and the library's fanout limit of eight sets the depth.
+
+Port skew in shift at the divider's clock registers
+===================================================
+
+signoff-4 fails the port skew in shift only at ``u_clock_reset/half_clock`` and
+``u_clock_reset/qtr_clock`` (0.25 ns against a mean of 2.46 ns, 2.21 ns apart against 1.2 ns),
+among 18,204 port registers. In ``test_mode`` every register's reset comes straight from its port
+(``core_reset_n = test_mode ? rst_core_n : core_sync_n`` in rtl/clock_reset.sv), and shift budgets
+every port, so in shift every register is a port register through its reset. The two divider
+registers sit on the early tap on purpose: a divided clock leaves its register one clock-to-output,
+an inverter and a multiplexer later than clk_core, and its tree of about 280 registers spread over
+1.2 mm takes another 1.3 to 1.6 ns, so the divider must be clocked about 2 ns ahead of the core
+tree for the divided trees to land within the crossing skew limit (0.6 ns, judged in func). Moving
+the early tap to within 1.2 ns of the core mean would put the divided trees about 0.9 ns after the
+core tree and fail the crossing skew.
+
+No tree can meet both limits while the divider's registers take their reset from the port in
+``test_mode``. In ``test_mode`` the bypass multiplexers ignore the divider, so its two clock
+registers need no reset there: an RTL change that holds their reset inactive in ``test_mode``
+would take them off the port paths in shift. That is an RTL change after freeze, with a full pass
+from synthesis; it is not made.
