@@ -43,6 +43,12 @@ if {[check_antennas] > 0} {
 check_placement -verbose
 check_antennas -report_file $::env(BUILD)/eco/antenna.rpt
 
+# a net that the router did not reach would be open in the layout
+set open [unrouted_nets]
+if {[llength $open] > 0} {
+    error "ECO: [llength $open] nets have no wire, among them [lrange $open 0 9]"
+}
+
 write_db $::env(BUILD)/eco/eco.odb
 
 set log [open $::env(BUILD)/eco/sizes.log w]

@@ -81,3 +81,17 @@ proc unroute {names} {
         }
     }
 }
+
+# signal nets with two or more pins and no wire
+proc unrouted_nets {} {
+    set found {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] in {POWER GROUND}} {
+            continue
+        }
+        if {[llength [$net getITerms]] + [llength [$net getBTerms]] >= 2 && [$net getWire] eq "NULL"} {
+            lappend found [$net getName]
+        }
+    }
+    return $found
+}

@@ -9,11 +9,17 @@ foreach corner $::env(CORNERS) {
 }
 
 # Shift's hold is repaired first, in a session of its own because the two modes' constraints can't
-# replace each other. The functional session reroutes the nets that this one changed.
+# replace each other. Global routing is opened around the repair, so that every net that it changes
+# leaves this session with guides and without wires: global routing in a later session takes no net
+# that has neither (eco-12 left 340 such nets open). The functional session routes them.
 remove_fillers
+global_route -start_incremental
 set held [hold_cells]
 repair_timing -hold -hold_margin 0.05
+set changed [place_changed_cells $held]
+unroute $changed
+global_route -end_incremental
 set log [open $::env(BUILD)/eco/shift_nets.txt w]
-puts $log [join [place_changed_cells $held] \n]
+puts $log [join $changed \n]
 close $log
 write_db $::env(BUILD)/eco/shift.odb
