@@ -61,38 +61,64 @@ proc leaf_mean {iterms} {
     return [mean_arrival [lmap iterm $iterms {get_pins [$iterm getName]}]]
 }
 
-# Delay cells go ahead of each head whose sinks arrive earlier on average than the latest head's,
-# until every head is within the tolerance.
-proc balance_heads {log heads tolerance} {
-    set leaves [lmap head $heads {head_leaves $head}]
+# Delay cells go ahead of each head whose sinks arrive earlier on average than the group's latest head,
+# until every head is within the tolerance. The target never rises above the latest mean at the start,
+# so that a delay cell that overshoots by less than the tolerance raises no other head. One estimate
+# serves every group at each step.
+proc balance_groups {log groups tolerance} {
+    if {[llength $groups] == 0} {
+        return
+    }
+    set entries [lmap heads $groups {lmap head $heads {list $head [head_leaves $head]}}]
+    set targets {}
     for {set step 0} {$step < 30} {incr step} {
-        set means [lmap sinks $leaves {leaf_mean $sinks}]
-        set target [tcl::mathfunc::max {*}$means]
         set moved 0
-        foreach head $heads mean $means {
-            set gap [expr {$target - $mean}]
-            if {$gap <= $tolerance} {
-                continue
+        set lowest {}
+        set highest {}
+        set index -1
+        foreach group $entries {
+            incr index
+            set means [lmap entry $group {leaf_mean [lindex $entry 1]}]
+            if {$step == 0} {
+                lappend targets [tcl::mathfunc::max {*}$means]
             }
-            set name clock_balance_[incr ::balance_index]
-            lassign [iterm_point $head] x y
-            insert_buffer -load_pins [get_pins [$head getName]] -buffer_cell [delay_cell $gap] -location [list $x $y] \
-                -buffer_name $name -net_name ${name}_net
-            incr moved
+            set target [expr {min([lindex $targets $index], [tcl::mathfunc::max {*}$means])}]
+            lappend lowest [tcl::mathfunc::min {*}$means]
+            lappend highest [tcl::mathfunc::max {*}$means]
+            foreach entry $group mean $means {
+                set gap [expr {$target - $mean}]
+                if {$gap <= $tolerance} {
+                    continue
+                }
+                set head [lindex $entry 0]
+                set name clock_balance_[incr ::balance_index]
+                lassign [iterm_point $head] x y
+                insert_buffer -load_pins [get_pins [$head getName]] -buffer_cell [delay_cell $gap] \
+                    -location [list $x $y] -buffer_name $name -net_name ${name}_net
+                incr moved
+            }
         }
-        puts $log [format "  %d heads, means %.3f to %.3f ns, %d delayed" [llength $heads] \
-            [tcl::mathfunc::min {*}$means] $target $moved]
+        set spread [tcl::mathfunc::max {*}[lmap low $lowest high $highest {expr {$high - $low}}]]
+        puts $log [format "  %d groups of %d heads, means %.3f to %.3f ns, widest spread %.3f ns, %d delayed" \
+            [llength $entries] [llength [concat {*}$entries]] [tcl::mathfunc::min {*}$lowest] \
+            [tcl::mathfunc::max {*}$highest] $spread $moved]
+        flush $log
         if {$moved == 0} {
             break
         }
         estimate_parasitics -placement
     }
-    flush $log
 }
 
-# pins split by halving the longer side of their bounding box until each part has at most limit pins
-proc nearby_groups {pins limit} {
-    if {[llength $pins] <= $limit} {
+proc balance_heads {log heads tolerance} {
+    balance_groups $log [list $heads] $tolerance
+}
+
+# Pins split by halving the longer side of their bounding box until each part has at most limit pins
+# and, where a span in microns is given, a bounding box whose half perimeter is at most the span, so
+# that a lone sink far from the others gets a buffer of its own instead of a long wire.
+proc nearby_groups {pins limit {span 0}} {
+    if {[llength $pins] <= 1} {
         return [list $pins]
     }
     set points {}
@@ -102,11 +128,16 @@ proc nearby_groups {pins limit} {
     }
     set xs [lsort -integer [lmap point $points {lindex $point 1}]]
     set ys [lsort -integer [lmap point $points {lindex $point 2}]]
-    set axis [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 1 : 2}]
+    set width [expr {[lindex $xs end] - [lindex $xs 0]}]
+    set height [expr {[lindex $ys end] - [lindex $ys 0]}]
+    if {[llength $pins] <= $limit && ($span == 0 || [microns [expr {$width + $height}]] <= $span)} {
+        return [list $pins]
+    }
+    set axis [expr {$width >= $height ? 1 : 2}]
     set sorted [lmap point [lsort -integer -index $axis $points] {lindex $point 0}]
     set half [expr {[llength $sorted] / 2}]
-    return [concat [nearby_groups [lrange $sorted 0 [expr {$half - 1}]] $limit] \
-        [nearby_groups [lrange $sorted $half end] $limit]]
+    return [concat [nearby_groups [lrange $sorted 0 [expr {$half - 1}]] $limit $span] \
+        [nearby_groups [lrange $sorted $half end] $limit $span]]
 }
 
 proc pin_centre {pins} {
@@ -121,38 +152,13 @@ proc pin_centre {pins} {
     return [list [ord::dbu_to_microns [expr {$x / $count}]] [ord::dbu_to_microns [expr {$y / $count}]]]
 }
 
-# The builder's top buffer of a small gated tree can drive 16 or 32 cluster buffers, over the fanout
-# limit of 8. Their loads get a level of buffers of their own, split by place.
-proc split_clock_fanout {log limit} {
-    set index 0
-    foreach net [get_nets *] {
-        if {[[sta::sta_to_db_net $net] getSigType] ne "CLOCK"} {
-            continue
-        }
-        set loads [get_pins -of_objects $net -filter "direction == input"]
-        if {[llength $loads] <= $limit} {
-            continue
-        }
-        puts $log [format "  %s drives %d clock loads" [get_full_name $net] [llength $loads]]
-        foreach part [nearby_groups $loads $limit] {
-            set name clock_split_[incr index]
-            insert_buffer -load_pins $part -buffer_cell sg13g2_buf_8 -location [pin_centre $part] \
-                -buffer_name $name -net_name ${name}_net
-            [[sta::sta_to_db_pin [lindex $part 0]] getNet] setSigType CLOCK
-        }
-    }
-    estimate_parasitics -placement
-    flush $log
-}
-
 proc landing_gap {clock} {
     set pins [domain_pins]
     return [expr {[mean_arrival [dict get $pins clk_core]] - [mean_arrival [dict get $pins $clock]]}]
 }
 
 proc land_divided_trees {log} {
-    # The builder finds no path to the divided domains' reset synchronizers and leaves them and a few
-    # others on the tree's root buffer, 2 ns early. They get delay cells of their own.
+    # Sinks of a divided clock that arrive more than 0.3 ns before its mean get delay cells of their own.
     foreach clock {clk_half clk_qtr} {
         for {set step 0} {$step < 10} {incr step} {
             set pins [dict get [domain_pins] $clock]

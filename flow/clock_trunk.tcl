@@ -115,10 +115,13 @@ proc repeater_chain {name input corners stages} {
 # Loads over the limit are split by place into groups behind a buffer each, level by level,
 # until the net's own driver has at most limit loads. The first level takes the first cell and
 # every later level the second. A macro's clock pin has a buffer of its own beside it, since a
-# slow edge there lengthens the macro's access.
+# slow edge there lengthens the macro's access. Every sink of the net is the same number of levels
+# down. A group spans at most 200 um at the first level and three times
+# as much at each further one. The buffers of each level are kept in ::tree_levels under the name.
 proc fanout_tree {net limit masters name} {
     set level 0
     set clock [expr {[$net getSigType] eq "CLOCK"}]
+    set ::tree_levels($name) {}
     while {1} {
         set loads {}
         foreach iterm [$net getITerms] {
@@ -130,6 +133,7 @@ proc fanout_tree {net limit masters name} {
             return $level
         }
         set master [lindex $masters [expr {$level == 0 ? 0 : [llength $masters] - 1}]]
+        set span [expr {200.0 * 3 ** $level}]
         set parts {}
         set registers {}
         foreach pin $loads {
@@ -141,14 +145,18 @@ proc fanout_tree {net limit masters name} {
         }
         incr level
         set group 0
-        foreach part [concat $parts [nearby_groups $registers $limit]] {
+        set buffers {}
+        foreach part [concat $parts [nearby_groups $registers $limit $span]] {
             set buffer ${name}_${level}_[incr group]
             insert_buffer -load_pins $part -buffer_cell $master -location [pin_centre $part] \
                 -buffer_name $buffer -net_name ${buffer}_net
+            set load_net [[sta::sta_to_db_pin [lindex $part 0]] getNet]
             if {$clock} {
-                [[sta::sta_to_db_pin [lindex $part 0]] getNet] setSigType CLOCK
+                $load_net setSigType CLOCK
             }
+            lappend buffers [[$load_net getFirstOutput] getInst]
         }
+        lappend ::tree_levels($name) $buffers
     }
 }
 

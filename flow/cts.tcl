@@ -219,8 +219,7 @@ for {set root 0} {$root < $roots} {incr root} {
 set clock_gates [lmap inst [$block getInsts] {if {[string match sg13g2_slgcp_* [[$inst getMaster] getName]]} {set inst} else continue}]
 puts $balance_log "  test enable tree of [test_enable_tree $clock_gates] levels"
 
-# Trees below the taps and the gates' buffers, by place: each level groups its loads by eight
-# behind a buffer at their centre, so every sink of a net is the same number of levels down.
+# Trees below the taps and the gates' buffers, by place, eight loads a level.
 puts $balance_log "  leaf trees on [llength [concat $branch_nets $tree_roots]] nets"
 foreach name [concat $branch_nets $tree_roots] {
     set net [$block findNet $name]
@@ -229,19 +228,51 @@ foreach name [concat $branch_nets $tree_roots] {
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_arrivals $balance_log "leaf trees built"
-split_clock_fanout $balance_log 8
-report_arrivals $balance_log "wide tree buffers split"
 write_db $::env(BUILD)/cts/leaves.odb
+
+# Inside each tree, the subtrees below its second level (its first, in a tree of two levels) are
+# balanced to its latest one; the wire from a buffer to its loads differs from group to group. The
+# engine's local gates come first, inside each and then against each other, since their trees are
+# the leaves of the engine's gated branch.
+proc subtree_heads {names} {
+    set trees {}
+    foreach name $names {
+        set levels $::tree_levels($name)
+        if {[llength $levels] < 2} {
+            continue
+        }
+        set level [expr {[llength $levels] >= 3 ? 2 : 1}]
+        set heads [lmap inst [lindex $levels [expr {$level - 1}]] {$inst findITerm A}]
+        if {[llength $heads] > 1} {
+            lappend trees $heads
+        }
+    }
+    return $trees
+}
+set local_trees [lsort [array names ::tree_levels local_gate_*]]
+set other_trees [lmap name [lsort [array names ::tree_levels]] {
+    if {$name in $local_trees || $name eq "test_enable"} continue else {set name}
+}]
+balance_groups $balance_log [subtree_heads $local_trees] 0.06
+set local_clocks {}
+foreach inst [$block getInsts] {
+    if {[string match sg13g2_slgcp_* [[$inst getMaster] getName]] && $inst ni $root_gates && $inst ni $divided_gates} {
+        lappend local_clocks [$inst findITerm CLK]
+    }
+}
+balance_heads $balance_log $local_clocks 0.06
+balance_groups $balance_log [subtree_heads $other_trees] 0.06
+report_arrivals $balance_log "subtrees balanced"
 
 # balance at the taps: each gate's gated and direct branches first, then the taps
 foreach inst [$block getInsts] {
     if {[string match *_gated [$inst getName]]} {
         set direct [$block findInst [string map {_gated _direct} [$inst getName]]]
-        balance_heads $balance_log [list [$inst findITerm A] [$direct findITerm A]] 0.1
+        balance_heads $balance_log [list [$inst findITerm A] [$direct findITerm A]] 0.06
     }
 }
 set tap_heads [lmap tap $taps {lindex $tap 0}]
-balance_heads $balance_log $tap_heads 0.1
+balance_heads $balance_log $tap_heads 0.06
 report_arrivals $balance_log "taps balanced"
 
 # divided trees landed on the core tree's arrival
