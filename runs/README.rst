@@ -610,3 +610,53 @@ ImageMagick (``convert final.png -resize 640x -colors 32 PNG8:layout.png``).
      - 0 after 5 router iterations, 31 min
      - 113 antenna nets (no antenna round); extracted afterwards: setup -0.162 ns, hold -0.069 ns, 26 slew and 7 capacitance pins
      - eco_incremental.rst
+   * - eco-12
+     - route-7, commit bd7e6ac (the stage's first whole run)
+     - ECO: shift session 377 cells, functional session 278 cells, 1,423 nets routed again, antenna round (158 diodes, 14 jumpers), final, GDS
+     - -0.151 ns (final stage)
+     -
+     - -0.010 ns (final stage)
+     -
+     - 0 after 4 router iterations, 0 after the antenna round
+     - 5 antenna nets; 340 nets left without wires (found by signoff-5), the layout is open
+     - eco_incremental.rst
+   * - signoff-5
+     - eco-12, configuration of commit bd7e6ac
+     - whole sign-off run, 6 jobs, 96 min
+     - -0.151 ns (3 endpoints)
+     - -0.305 ns
+     - -0.025 ns (func and shift)
+     - 0
+     - 0
+     - SIGNOFF FAIL: routing, LVS and parasitics fail on the 340 open nets, record on figures that moved from signoff-3; open: mutants, antenna (5 nets), slack, clocks, electrical (37 slew, 7 capacitance pins); IR 0.050% on VDD; power 99.7 mW; gate-level simulation 24 of 24
+     - eco_incremental.rst
+   * - cts-13
+     - commit bd7e6ac with the tree stage of the third attempt, first form, place-7's database
+     - clock tree, stopped during subtree balancing
+     - not reached
+     -
+     -
+     - not routed
+     - not routed
+     - the balancing target rose with each overshoot: clk_core mean 2.33 to 2.93 ns, latest 3.43 ns, 190 to 250 delay cells a step
+     - clock_tree_designed.rst
+   * - cts-14
+     - as cts-13, target held at its start
+     - clock tree, both modes' repairs
+     - +0.002 ns
+     -
+     - +0.031 ns
+     - not routed
+     - not routed
+     - clock report (estimated): clk_core insertion 3.00 ns, skew 0.40 ns; 708 delay cells inside the trees; 448 hold buffers in shift, 228 in func
+     - clock_tree_designed.rst
+   * - cts-15
+     - commit bd1f99c (tree stage), place-7's database
+     - clock tree, both modes' repairs
+     - +0.002 ns
+     -
+     - +0.030 ns
+     - not routed
+     - not routed
+     - clock report (estimated): clk_core insertion 2.93 ns, skew 0.22 ns; clk_half 2.72, clk_qtr 2.95 ns; crossing skew 0.23 ns; 337 hold buffers in shift, 229 in func
+     - clock_tree_designed.rst

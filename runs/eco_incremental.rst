@@ -78,3 +78,47 @@ removed buffer or a pin swap changes nets whose cells all stay as they were, and
 took only the nets of new and resized cells, would have left such a net with its old wires (its repair
 removed no buffer). That comparison was seen to take a net whose pin was disconnected, with no cell
 changed, on the database of cts-12; it has not run in an ECO.
+
+eco-12: the stage end to end, and 340 open nets
+===============================================
+
+eco-12 ran the stage as committed then (``make gds`` on route-7, 8 threads): extraction 162 s, the
+shift session 284 s, the functional session 61 min, then final and GDS.
+
+* The shift session changed 377 cells (hold repair at a margin of 0.05 ns) and 753 nets.
+* The functional session repaired 209 nets for slew, capacitance and fanout (43 cells resized,
+  186 buffers), took setup from -1.305 to -0.175 ns (45 cells resized, 32 pin swaps; it could not
+  buffer the last kernel20 drivers, RSZ-0075, and stopped with RSZ-0062), and added 6 hold buffers:
+  278 cells and 671 nets. With the shift nets, 1,423 nets were routed again.
+* The router reached no violation in four iterations. check_antennas then found 112 nets; the
+  antenna round inserted 158 diodes, 14 jumpers on 7 nets and one more diode, the router reached no
+  violation again (11 min), and 5 antenna nets remained.
+
+The whole sign-off run on its GDS (signoff-5) found the layout open:
+
+.. code-block:: text
+
+   FAIL  parasitics   0 of 3 items passed
+           fail slow_1p08V_125C: 340 of 141806 loaded nets have no or partial parasitics (unrouted or open?)
+   FAIL  routing      5 of 6 items passed
+           fail opens: 340 of 150252 signal nets open
+   FAIL  lvs          11 of 12 items passed
+           fail opens: 340 opens
+
+All 340 nets are among the 753 that the shift session changed. In that session's database none of
+the 753 had a wire, 412 still had their guides from the first routing, and 341 had neither. Global
+routing, opened in the functional session, takes a net that
+is reconnected there as changed only when the net already has guides: a test on the shift
+database with five of the nets left all five without guides after ``global_route
+-start_incremental``, a reconnection of each and ``-end_incremental``. The nets with guides were
+routed, and one net without was changed again by the functional repair. The shift session now opens incremental global
+routing around its own repair, as the functional session does: in a test on route-7, all 753
+changed nets left it with guides and without wires. The functional session's router then routes them
+with its own. The stage also fails now when any signal net of two or more pins has no wire after
+the antenna round; that check finds the 340 nets on eco-12's final database and none on route-7.
+
+Apart from the open nets, signoff-5 read, on extraction from the layout as drawn: setup -0.151 ns at 3
+endpoints in the transform engine's 20-point kernel (TNS -0.30 ns), hold -0.025 ns at one endpoint at
+the fast corner in both modes, 37 pins over the slew limit and 7 over capacitance, 5 antenna nets, and
+the same clock misses as signoff-4. Those figures include the 340 open nets without their wires, so
+they are not the figures of a closed layout.
