@@ -3,8 +3,8 @@ Runs
 ====
 
 Each row is one run of the flow or of the sign-off checks. Records of the runs that decided something
-are beside this file. layout.png is the routed picture after trial ECO eco-11 on route-7
-(written by flow/final.tcl, run on that database in a scratch folder) scaled to 640 pixels with
+are beside this file. layout.png is the routed picture after ECO eco-12 on route-7 (written by
+flow/final.tcl) scaled to 640 pixels with
 ImageMagick (``convert final.png -resize 640x -colors 32 PNG8:layout.png``).
 
 .. list-table::
@@ -659,4 +659,64 @@ ImageMagick (``convert final.png -resize 640x -colors 32 PNG8:layout.png``).
      - not routed
      - not routed
      - clock report (estimated): clk_core insertion 2.93 ns, skew 0.22 ns; clk_half 2.72, clk_qtr 2.95 ns; crossing skew 0.23 ns; 337 hold buffers in shift, 229 in func
+     - clock_tree_designed.rst
+   * - own-4
+     - eco-12, commit bd7e6ac
+     - the own checks after signoff-5 (``make signoff``)
+     -
+     -
+     -
+     -
+     -
+     - clock report fails (clk_core insertion 3.16 ns, skew 0.78 ns); scan shift passes (181 s); reset check passes; idle power 3.96% passes; floorplan and chain check passes (51.96%)
+     - clock_tree_designed.rst
+   * - views-2
+     - eco-12's final database and GDS, commit bd7e6ac
+     - views and their read-back (``make views``, scripts/views_check.py)
+     -
+     -
+     -
+     -
+     -
+     - fails: 340 loaded nets without parasitics in each corner's SPEF (the open nets of eco-12); every other view read back
+     - eco_incremental.rst
+   * - ci-8
+     - commit b50d246, clean clone, empty HOME
+     - ``.ci/run``: lock, design, bench, coverage, mutants and the model check beside placement, early sign-off, floorplan and chain check
+     -
+     -
+     -
+     - not routed
+     - not routed
+     - 33 min 1 s, rc 0, beside an ECO run of 8 threads; placement 885 s
+     -
+   * - grt-8
+     - commit bd1f99c, from cts-15
+     - global route with repair, 30 min
+     - +0.024 ns
+     -
+     - +0.046 ns
+     - 0
+     - not routed
+     - 3,320 antenna diodes at the macros
+     - clock_tree_designed.rst
+   * - route-8
+     - commit bd1f99c
+     - detailed route, 58 min beside other runs; extracted by the ECO stage's first session
+     - -1.154 ns
+     -
+     - +0.028 ns
+     - 0
+     - 0
+     - 45 antenna nets by check_antennas
+     - clock_tree_designed.rst
+   * - own-5
+     - route-8, extracted, commit bd1f99c
+     - the own clock report
+     -
+     -
+     -
+     -
+     -
+     - insertion clk_core 3.21 ns (fails), clk_half 2.71, clk_qtr 2.89 ns; skew 0.49, 0.06, 0.21 ns (passes); crossing skew 0.47 ns
      - clock_tree_designed.rst

@@ -365,3 +365,47 @@ No tree can meet both limits while the divider's registers take their reset from
 registers need no reset there: an RTL change that holds their reset inactive in ``test_mode``
 would take them off the port paths in shift. That is an RTL change after freeze, with a full pass
 from synthesis; it is not made.
+
+Routed (route-8) and measured (own-5)
+-------------------------------------
+
+cts-15 was carried through global routing (grt-8: setup +0.024 ns, hold +0.046 ns, no overflow) and
+detailed routing (route-8: no violation in 58 minutes, 45 antenna nets). The ECO stage's extraction
+session wrote route-8's SPEF, and the clock report read it beside route-8's database:
+
+.. code-block:: text
+
+   insertion clk_core          3.206 ns  3.000 ns  FAIL  u_cir/u_macro/A_CLK
+   insertion clk_half          2.707 ns  3.600 ns  ok    u_frame_sequencer/drain/word1[35]$_DFF_PN0_/CLK
+   insertion clk_qtr           2.888 ns  3.600 ns  ok    u_frame_writer/fb_addr[0]$_DFFE_PN0P_/CLK
+   skew clk_core               0.492 ns  0.500 ns  ok    u_cir/u_macro/A_CLK 3.206, u_register_port/frames_dropped[6]$_DFF_PN0_/CLK 2.715
+   skew clk_half               0.063 ns  0.500 ns  ok
+   skew clk_qtr                0.213 ns  0.500 ns  ok
+   crossing skew               0.471 ns  0.600 ns  ok    clk_qtr u_frame_writer/cir_data[20]$_DFFE_PN0P_/CLK 2.735 to clk_core u_cir/u_macro/A_CLK 3.206
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (routed, extracted, slow corner)
+     - Limit
+     - own-3 (route-7)
+     - own-5 (route-8)
+   * - insertion, clk_core
+     - 3.0 ns
+     - 3.18 ns
+     - 3.21 ns
+   * - skew, clk_core, clk_half, clk_qtr
+     - 0.5 ns
+     - 0.80, 0.06, 0.30 ns
+     - 0.49, 0.06, 0.21 ns
+   * - crossing skew
+     - 0.6 ns
+     - 0.34 ns
+     - 0.47 ns
+
+The skew within clk_core now meets its limit, with 8 ps to spare; the latest sink is the u_cir
+macro's clock pin, which has a buffer of its own. Insertion on clk_core still misses by 0.21 ns, as
+the estimate at the tree stage foretold: this is the third attempt, each with its record here, and
+the depth that the fanout limit sets is what limits it. Meeting 3.0 ns would need fewer levels below
+the engine's gate, which the library's fanout limit of eight does not allow, or the clock pin and hub
+nearer the engine, which the frozen floorplan and the interface fix.

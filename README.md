@@ -9,46 +9,53 @@ hold two received frames, the transform workspace, the channel response, the dec
 impulse responses. The block is built flat: ORFS synthesis, then the project's own OpenROAD stages
 through scan stitching, clock trees, routing and GDS.
 
-![Routed layout after trial ECO eco-11 on route-7: the macro ring, with the logic and its wiring in the middle band](runs/layout.png)
+![Routed layout after ECO eco-12 on route-7: the macro ring, with the logic and its wiring in the middle band](runs/layout.png)
 
 ## Targets and results
 
 The flow was rerun from synthesis on the RTL of commit 73a9738 with the outline frozen and the clock
-tree built by hand (flow of commit 1a5627b, runs place-7 to route-7). That pass reached the routed
-database; its ECO and final views were not reached in the time available, so its figures are those of
-the routed database extracted by the final stage's script in a scratch folder: the clock report
-(run own-3), a partial sign-off run on the slack, clocks, electrical and antenna checks (signoff-4),
-the scan shift and the idle-power checks. Those figures come before any ECO. The figures that need
-the whole run (gate-level simulation, equivalence, DRC, LVS, power) are still those of the
-whole run signoff-3 on final-6 (flow of commit 9da7ed6, runs place-6 to eco-10), and each row names
-its run. The function figures come from run ci-7 on a clean clone of commit 9028d2f. runs/README.rst
-lists every run, and runs/signoff.csv holds signoff-3's figures.
+tree built by hand. Two passes followed, both from the placed database of place-7:
+
+* eco-12 took the routed database of route-7 (the hand-built tree of commit 1a5627b) through the
+  ECO stage as it then stood, final and GDS; the whole sign-off run on it (signoff-5) and the own
+  checks (own-4) found 340 nets left open by the ECO's shift session. The stage has been mended
+  since (runs/eco_incremental.rst).
+* The flow of commit bd1f99c (the clock-tree stage's third attempt and the mended ECO stage) ran
+  from the clock tree through detailed routing: cts-15, grt-8 and route-8. The own clock report on
+  route-8, extracted (own-5), is the routed measure of the new tree. Its ECO (eco-13) had not
+  finished at the time of writing: the router of its antenna round was still at 10 violations.
+
+Each row names its run. The function figures come from signoff-5 and from run ci-8 on a clean clone
+of commit b50d246. runs/README.rst lists every run, and runs/signoff.csv still holds signoff-3's
+figures.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Frame with one refinement, sample 254 of the next header to the last soft symbol | at most 52,000 core cycles | 48,650 | ci-7, bench run workload |
-| Bit-exact output against the reference model | every soft symbol and channel state | 12 of 12 bench runs pass, 7 cases | ci-7 |
-| Gate-level simulation, zero delay | every run on both netlists | 24 of 24 | signoff-3 |
-| Coverage of the RTL | 90% of lines and branches | 95.5% of lines, 90.4% of branches | ci-7 |
-| Mutants caught | 85% of 30, 70% of 20 | 25 of 30, 14 of 20 | ci-7 |
-| Setup, extracted | 0 ns or more | -1.305 ns at the slow corner, 20 endpoints (TNS -5.67 ns), in the transform engine, before the ECO (route-7); -0.374 ns after the ECO in final-6 | signoff-4; signoff-3 |
-| Hold, extracted | 0 ns or more | -0.087, -0.084 and -0.070 ns at the slow, typical and fast corners in func, -0.158 ns in shift, at the u_fb2 macro's inputs, before the ECO | signoff-4 |
-| Slew, capacitance and fanout limits | none over | 71 pins over slew (worst 3.20 ns against 2.51 ns), 10 over capacitance, before the ECO | signoff-4 |
-| Insertion delay, clk_core | at most 3.0 ns | 3.18 ns, in the transform engine (5.36 ns in final-6) | own-3, clock report on route-7 |
-| Insertion delay, clk_half and clk_qtr, from the clk_core pin | at most 3.6 ns | 2.52 and 2.62 ns | own-3 |
-| Skew within clk_core, clk_half, clk_qtr | at most 0.5 ns | 0.80, 0.06, 0.30 ns | own-3 |
-| Skew between core and divided arrivals at 514 crossing register pairs | at most 0.6 ns | 0.34 ns | own-3 |
-| Utilization at the floorplan, aspect ratio | 52%, 1.4:1 | 52.0%, 1.399 | own-2, floorplan check |
-| Scan chains | eight, none ending on a synchronizer's first stage | eight, 18,254 flops, shift simulation passes on the routed netlist | own-3 |
-| Control outputs known after reset, four-state simulation of the RTL | no X or Z | dmp_valid, dmp_first, reg_ack known | own-2 |
-| Detailed routing, Metal2 to Metal5 | no violation | 0 violations, 62 min | route-7 |
-| DRC and LVS | no marker, no mismatch | pass (main rules; the kit's extra rules left out as at a release) | signoff-3 |
-| Antennas | none | 56 nets over the ratio before the ECO's antenna round (2 after it in final-6) | signoff-4; signoff-3 |
-| Cells | setting 235,000 (twice the measured size); the size check allows 352,500 | 117,500 with buffers and ties aside | signoff-3 |
-| Outline | frozen at the die of final-6, at most 8,370,000 um2 | 3,408.96 x 2,453.22 um (8,362,930 um2) | final-6 |
-| Idle power, standard cells, extracted | at most 15% of full load | 3.97% (5.82 mW against 146.4 mW); at most 8.5% with the workload's propagated activity held still | own-3, on route-7 |
-| Static IR drop | at most 3% per rail | 0.050% on VDD (0.60 mV), 0.036% on VSS, fed only where the chip's TopMetal2 straps (150 um pitch) cross the TopMetal1 stripes | ir-1 |
-| Power, workload run, all cells and macros | none stated | 113.0 mW | signoff-3 |
+| Frame with one refinement, sample 254 of the next header to the last soft symbol | at most 52,000 core cycles | 48,650 | signoff-5, ci-8 |
+| Bit-exact output against the reference model | every soft symbol and channel state | every bench run and case passes | signoff-5, ci-8 |
+| Gate-level simulation, zero delay | every run on both netlists | 24 of 24 | signoff-5 |
+| Coverage of the RTL | 90% of lines and branches | 95.5% of lines, 90.4% of branches | signoff-5 |
+| Mutants caught | 85% of 30, 70% of 20 | 25 of 30, 14 of 20 | signoff-5, ci-8 |
+| Setup, extracted | 0 ns or more | -0.151 ns at the slow corner, 3 endpoints (TNS -0.30 ns), in the transform engine's 20-point kernel, after the ECO (eco-12, with 340 nets open); -1.154 ns on route-8 before its ECO | signoff-5; eco-13's log |
+| Hold, extracted | 0 ns or more | -0.025 ns at the fast corner at one endpoint, in func and in shift (eco-12) | signoff-5 |
+| Slew, capacitance and fanout limits | none over | 37 pins over slew (worst 3.04 ns against 2.51 ns), 7 over capacitance (worst 482 fF against 300 fF), after the ECO (eco-12) | signoff-5 |
+| Insertion delay, clk_core | at most 3.0 ns | 3.21 ns, at the u_cir macro's clock pin (3.16 ns on eco-12) | own-5, clock report on route-8; own-4 |
+| Insertion delay, clk_half and clk_qtr, from the clk_core pin | at most 3.6 ns | 2.71 and 2.89 ns | own-5 |
+| Skew within clk_core, clk_half, clk_qtr | at most 0.5 ns | 0.49, 0.06, 0.21 ns (0.78, 0.04, 0.30 ns on eco-12) | own-5; own-4 |
+| Skew between core and divided arrivals at the crossing register pairs | at most 0.6 ns | 0.47 ns (0.34 ns on eco-12) | own-5; own-4 |
+| Clock slew, port skew | 150 ps at the typical corner; registers on port paths within 3% of the period of their mean (1.2 ns in shift) | 188 ps at 8 pins at u_qtr_sync; 2.20 ns in shift at the divider's two clock registers against 1.2 ns (eco-12) | signoff-5 |
+| Detailed routing, Metal2 to Metal5 | no violation | 0 violations in 58 min (route-8); after the ECO 0 on eco-12, whose layout is open at 340 nets | route-8; signoff-5 |
+| LVS | no mismatch | fails on eco-12: 340 opens | signoff-5 |
+| Antennas | none | 5 nets over the ratio after the ECO's antenna round (eco-12); 45 on route-8 before its ECO | signoff-5; route-8 |
+| Scan chains | eight, none ending on a synchronizer's first stage | eight, 18,254 flops, shift simulation passes on the final netlist | own-4 |
+| Control outputs known after reset, four-state simulation of the RTL | no X or Z | dmp_valid, dmp_first, reg_ack known | own-4 |
+| Utilization at the floorplan, aspect ratio | 52%, 1.4:1 | 51.96%, 1.399 | own-4, floorplan check |
+| DRC | no marker | pass on eco-12 (main rules; the kit's extra rules left out as at a release) | signoff-5 |
+| Cells | setting 235,000 (twice the measured size); the size check allows 352,500 | 117,500 with buffers and ties aside, passes | signoff-5 |
+| Outline | frozen at the die of final-6, at most 8,370,000 um2 | 3,408.96 x 2,453.22 um (8,362,929 um2), passes | signoff-5 |
+| Idle power, standard cells, extracted | at most 15% of full load | 3.96%; at most 8.5% with the workload's propagated activity held still | own-4 |
+| Static IR drop | at most 3% per rail | 0.050% on VDD (0.60 mV), 0.036% on VSS, fed only where the chip's TopMetal2 straps (150 um pitch) cross the TopMetal1 stripes | signoff-5 |
+| Power, workload run, all cells and macros | none stated | 99.7 mW | signoff-5 |
 
 ## Status
 
@@ -63,34 +70,42 @@ reference model and its cases; the full RTL at LANES = 12; the self-checking tes
 workload figure, at 90% coverage; the constraints for both modes; the size setting corrected to the
 measured 117,500 cells and the outline frozen at the die of final-6; the flow from synthesis to GDS
 with scan stitching, a clock tree built by hand (a repeater chain from the clk_core pin to each root
-gate and tap, gates at their sinks' centre behind a strong buffer, trees by place eight loads a level,
-taps balanced by delay cells, the divider and both bypass multiplexers on the early tap, clock nets on
-Metal4 and Metal5), repair at global route, antenna diodes at the macros, routing and fill, and an
-ECO stage on the routed database (in its new form not yet run, see below); the hand-off views
-(`make views`) and their read-back check, run so far on the placed database (views-1); `make
-signoff`; the project's own checks; and `make ci`, which runs the function checks beside the flow
-through placement.
+gate and tap, gates at their sinks' centre behind a strong buffer, trees by place eight loads a level
+in groups of bounded span, subtrees balanced inside each tree and then the branches and taps by delay
+cells, the divider and both bypass multiplexers on the early tap, clock nets on Metal4 and Metal5),
+repair at global route, antenna diodes at the macros, routing and fill, and an incremental ECO stage
+on the routed database that keeps every untouched wire; the hand-off views (`make views`) and their
+read-back check; `make signoff`; the project's own checks; and `make ci`, which runs the function
+checks beside the flow through placement.
 
-With the new tree, the divided trees' insertion (2.52 and 2.62 ns), the skew within clk_half and
-clk_qtr and the crossing skew (0.34 ns) meet their limits on the routed database, and shift's hold
-repair after the tree fell from 2,791 to 442 buffers (runs/clock_tree_designed.rst). Open, each with
-its figure in signoff/pending:
+Open, each with its figure in signoff/pending:
 
-* clk_core's insertion (3.18 ns against 3.0) and skew (0.80 ns against 0.5): the transform engine's
-  register banks behind their own gates land up to 0.8 ns after the earliest ungated registers.
-* Setup, hold, slew, capacitance and antennas on the routed database of route-7 before any ECO
-  (signoff-4): the pass did not reach the ECO stage. An ECO that keeps every untouched wire, clock nets
-  included, was tried on route-7 in the functional mode (eco-11): 555 new or resized cells, 1,170 nets
-  routed again, no router violation after 31 minutes and no DRT-1010; extracted afterwards, setup
-  read -0.162 ns and hold -0.069 ns, with 26 slew pins (runs/eco_incremental.rst). The
-  flow's ECO stage now works that way, with shift's hold and an antenna round added; in that form the
-  stage has not run yet.
-* IR drop fed only at the chip's TopMetal2 straps reads 0.050% (run ir-1) on route-7, before the
-  ECO; it has not been repeated on a final database (runs/ir_straps.rst).
+* The ECO stage's first whole run (eco-12) left 340 nets open: the nets that its shift session
+  changed had neither guides nor wires, and global routing in the next session never took them. The
+  stage now opens incremental global routing in the shift session too, and fails when any net of two
+  or more pins has no wire; in its mended form it has not yet finished (eco-13). Until it does, the
+  routing, LVS and parasitics checks and the views' read-back fail on eco-12, and the record check
+  fails because the figures moved from signoff-3.
+* clk_core's insertion delay, 3.21 ns against 3.0 ns on route-8: the transform engine's registers sit
+  four buffer levels below a gate three repeaters from the pin, and the library's fanout limit of
+  eight sets that depth. The third attempt at the tree brought the skew within clk_core from 0.80 to
+  0.49 ns on the routed database (runs/clock_tree_designed.rst).
+* Port skew in shift at the divider's two clock registers (2.20 ns against 1.2 ns): in test_mode every
+  register takes its reset from the port, so every register is a port register in shift, and the
+  divider must be clocked about 2 ns ahead of the core tree for the divided trees to land. Holding the
+  divider registers' reset inactive in test_mode would end this; it is an RTL change and not made.
+  Clock slew at u_qtr_sync (188 ps) was measured on eco-12's tree; the new tree's groups by span are
+  meant to end it, and it has not been measured on route-8.
+* Setup in the transform engine's 20-point kernel, -0.151 ns at 3 endpoints after the ECO (eco-12): a
+  carry chain of about 8.9 ns whose two xnor2_1 cells drive 106 and 59 fF, which the ECO's repair
+  could not buffer (RSZ-0075).
+* Hold at one endpoint (-0.025 ns), 37 slew and 7 capacitance pins (the ECO's repair buffers
+  estimated before routing, some later found driving up to 482 fF), and 5 antenna nets, after the
+  ECO of eco-12.
 * The whole-design mutant draw at 25 of 30: the five survivors break rules that the specification
   now states, but the sign-off's design check refuses a bench that reaches inside the design, and the
   ports can't show them (runs/mutants.rst).
-* Release 1.0 has not been made: no whole `make signoff` has run on one commit with the new tree.
+* Release 1.0 has not been made: no whole `make signoff` has passed on one commit.
 
 ## Use
 
