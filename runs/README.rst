@@ -3,7 +3,7 @@ Runs
 ====
 
 Each row is one run of the flow or of the sign-off checks. Records of the runs that decided something
-are beside this file. layout.png is the routed picture after ECO eco-12 on route-7 (written by
+are beside this file. layout.png is the routed picture after ECO eco-13 on route-8 (written by
 flow/final.tcl) scaled to 640 pixels with
 ImageMagick (``convert final.png -resize 640x -colors 32 PNG8:layout.png``).
 
@@ -719,4 +719,24 @@ ImageMagick (``convert final.png -resize 640x -colors 32 PNG8:layout.png``).
      -
      -
      - insertion clk_core 3.21 ns (fails), clk_half 2.71, clk_qtr 2.89 ns; skew 0.49, 0.06, 0.21 ns (passes); crossing skew 0.47 ns
+     - clock_tree_designed.rst
+   * - eco-13
+     - route-8, commit bd1f99c (the mended stage)
+     - ECO: shift session 438 cells inside incremental global routing, functional session 269 cells, 1,493 nets routed again, antenna round (151 diodes, 6 jumpers); final-8 and GDS
+     - -0.106 ns (final stage)
+     -
+     - -0.072 ns (final stage)
+     -
+     - 0 after 5 router iterations; 0 after the antenna round's router, which stayed at 10 for about 35 iterations
+     - 3 antenna nets; no net without a wire
+     - eco_incremental.rst
+   * - own-6
+     - final-8 (eco-13), commit bd1f99c
+     - the own clock report
+     -
+     -
+     -
+     -
+     -
+     - insertion clk_core 3.20 ns (fails), clk_half 2.71, clk_qtr 2.89 ns; skew 0.49, 0.06, 0.22 ns (passes); crossing skew 0.46 ns
      - clock_tree_designed.rst

@@ -122,3 +122,24 @@ endpoints in the transform engine's 20-point kernel (TNS -0.30 ns), hold -0.025 
 the fast corner in both modes, 37 pins over the slew limit and 7 over capacitance, 5 antenna nets, and
 the same clock misses as signoff-4. Those figures include the 340 open nets without their wires, so
 they are not the figures of a closed layout.
+
+eco-13: the mended stage on route-8
+===================================
+
+eco-13 ran the mended stage (flow of commit bd1f99c, 8 threads, beside other runs) on route-8, the
+routed database of the third clock tree:
+
+* the shift session, now inside incremental global routing, changed 438 cells and 876 nets in 401 s;
+* the functional session repaired 224 nets for slew, capacitance and fanout (38 cells resized, 202
+  buffers), took setup from -1.154 to -0.185 ns (22 cells resized, 17 pin swaps; again stopped at the
+  kernel20 lane's carry chain, RSZ-0062), and added 8 hold buffers: 269 cells, 618 nets, and with the
+  shift nets 1,493 nets routed again;
+* the router reached no violation in five iterations (4,441 after the first); check_antennas found 101
+  nets, the antenna round inserted 151 diodes and 6 jumpers on 4 nets, and its router fell to 10
+  violations by the seventh iteration, stayed there for about 35 iterations and then reached none;
+* 3 antenna nets remained, and no net of two or more pins was left without a wire. The session took
+  82 minutes.
+
+The final stage then read setup -0.106 ns and hold -0.072 ns (fast corner, func) on its own
+extraction, and the clock report on the final database (own-6) read clk_core insertion 3.20 ns, skew
+0.49 ns and crossing skew 0.46 ns.

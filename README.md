@@ -9,7 +9,7 @@ hold two received frames, the transform workspace, the channel response, the dec
 impulse responses. The block is built flat: ORFS synthesis, then the project's own OpenROAD stages
 through scan stitching, clock trees, routing and GDS.
 
-![Routed layout after ECO eco-12 on route-7: the macro ring, with the logic and its wiring in the middle band](runs/layout.png)
+![Routed layout after ECO eco-13 on route-8: the macro ring, with the logic and its wiring in the middle band](runs/layout.png)
 
 ## Targets and results
 
@@ -21,9 +21,10 @@ tree built by hand. Two passes followed, both from the placed database of place-
   checks (own-4) found 340 nets left open by the ECO's shift session. The stage has been mended
   since (runs/eco_incremental.rst).
 * The flow of commit bd1f99c (the clock-tree stage's third attempt and the mended ECO stage) ran
-  from the clock tree through detailed routing: cts-15, grt-8 and route-8. The own clock report on
-  route-8, extracted (own-5), is the routed measure of the new tree. Its ECO (eco-13) had not
-  finished at the time of writing: the router of its antenna round was still at 10 violations.
+  from the clock tree to GDS: cts-15, grt-8, route-8, eco-13 and final-8. It was judged by a partial
+  sign-off run on the slack, clocks, electrical, antenna, parasitics, routing, LVS and DRC checks
+  (signoff-6) and by the own clock report (own-5 on route-8, own-6 on final-8); there was no time for
+  a whole run on it.
 
 Each row names its run. The function figures come from signoff-5 and from run ci-8 on a clean clone
 of commit b50d246. runs/README.rst lists every run, and runs/signoff.csv still holds signoff-3's
@@ -36,17 +37,17 @@ figures.
 | Gate-level simulation, zero delay | every run on both netlists | 24 of 24 | signoff-5 |
 | Coverage of the RTL | 90% of lines and branches | 95.5% of lines, 90.4% of branches | signoff-5 |
 | Mutants caught | 85% of 30, 70% of 20 | 25 of 30, 14 of 20 | signoff-5, ci-8 |
-| Setup, extracted | 0 ns or more | -0.151 ns at the slow corner, 3 endpoints (TNS -0.30 ns), in the transform engine's 20-point kernel, after the ECO (eco-12, with 340 nets open); -1.154 ns on route-8 before its ECO | signoff-5; eco-13's log |
-| Hold, extracted | 0 ns or more | -0.025 ns at the fast corner at one endpoint, in func and in shift (eco-12) | signoff-5 |
-| Slew, capacitance and fanout limits | none over | 37 pins over slew (worst 3.04 ns against 2.51 ns), 7 over capacitance (worst 482 fF against 300 fF), after the ECO (eco-12) | signoff-5 |
-| Insertion delay, clk_core | at most 3.0 ns | 3.21 ns, at the u_cir macro's clock pin (3.16 ns on eco-12) | own-5, clock report on route-8; own-4 |
-| Insertion delay, clk_half and clk_qtr, from the clk_core pin | at most 3.6 ns | 2.71 and 2.89 ns | own-5 |
-| Skew within clk_core, clk_half, clk_qtr | at most 0.5 ns | 0.49, 0.06, 0.21 ns (0.78, 0.04, 0.30 ns on eco-12) | own-5; own-4 |
-| Skew between core and divided arrivals at the crossing register pairs | at most 0.6 ns | 0.47 ns (0.34 ns on eco-12) | own-5; own-4 |
+| Setup, extracted | 0 ns or more | -0.106 ns at the slow corner, 3 endpoints (TNS -0.16 ns), in the transform engine's 27-point kernel, after the ECO (eco-13); -0.151 ns on eco-12 | signoff-6; signoff-5 |
+| Hold, extracted | 0 ns or more | -0.092 ns at the fast corner at one scan-data endpoint, in func and in shift (eco-13); -0.025 ns on eco-12 | signoff-6; signoff-5 |
+| Slew, capacitance and fanout limits | none over | 66 pins over slew (worst 3.16 ns against 2.51 ns), 14 over capacitance (worst 498 fF against 300 fF), after the ECO (eco-13); 37 and 7 on eco-12 | signoff-6; signoff-5 |
+| Insertion delay, clk_core | at most 3.0 ns | 3.20 ns, at the u_cir macro's clock pin (3.16 ns on eco-12's older tree) | own-6, clock report on final-8; own-4 |
+| Insertion delay, clk_half and clk_qtr, from the clk_core pin | at most 3.6 ns | 2.71 and 2.89 ns | own-6 |
+| Skew within clk_core, clk_half, clk_qtr | at most 0.5 ns | 0.49, 0.06, 0.22 ns (0.78, 0.04, 0.30 ns on eco-12's older tree) | own-6; own-4 |
+| Skew between core and divided arrivals at the crossing register pairs | at most 0.6 ns | 0.46 ns (0.34 ns on eco-12) | own-6; own-4 |
 | Clock slew, port skew | 150 ps at the typical corner; registers on port paths within 3% of the period of their mean (1.2 ns in shift) | 188 ps at 8 pins at u_qtr_sync; 2.20 ns in shift at the divider's two clock registers against 1.2 ns (eco-12) | signoff-5 |
 | Detailed routing, Metal2 to Metal5 | no violation | 0 violations in 58 min (route-8); after the ECO 0 on eco-12, whose layout is open at 340 nets | route-8; signoff-5 |
 | LVS | no mismatch | fails on eco-12: 340 opens | signoff-5 |
-| Antennas | none | 5 nets over the ratio after the ECO's antenna round (eco-12); 45 on route-8 before its ECO | signoff-5; route-8 |
+| Antennas | none | 3 nets over the ratio after the ECO's antenna round (eco-13), 45 before it on route-8; 5 on eco-12 | signoff-6; signoff-5 |
 | Scan chains | eight, none ending on a synchronizer's first stage | eight, 18,254 flops, shift simulation passes on the final netlist | own-4 |
 | Control outputs known after reset, four-state simulation of the RTL | no X or Z | dmp_valid, dmp_first, reg_ack known | own-4 |
 | Utilization at the floorplan, aspect ratio | 52%, 1.4:1 | 51.96%, 1.399 | own-4, floorplan check |
