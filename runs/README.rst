@@ -740,3 +740,13 @@ ImageMagick (``convert final.png -resize 640x -colors 32 PNG8:layout.png``).
      -
      - insertion clk_core 3.20 ns (fails), clk_half 2.71, clk_qtr 2.89 ns; skew 0.49, 0.06, 0.22 ns (passes); crossing skew 0.46 ns
      - clock_tree_designed.rst
+   * - signoff-6
+     - final-8 (eco-13), configuration of commit bd1f99c
+     - sign-off, only slack, clocks, electrical, antenna, parasitics, routing, LVS and DRC; 8 jobs
+     - -0.106 ns (3 endpoints)
+     - -0.161 ns
+     - -0.092 ns (func and shift)
+     -
+     - not finished at the time of writing
+     - parasitics pass (every loaded net annotated); clock slew passes; open: slack, electrical (66 slew, 14 capacitance pins), antenna (3 nets), clocks (port skew in shift 2.52 ns at the divider's two registers); routing, LVS and DRC had not finished
+     - eco_incremental.rst

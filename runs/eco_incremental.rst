@@ -143,3 +143,11 @@ routed database of the third clock tree:
 The final stage then read setup -0.106 ns and hold -0.072 ns (fast corner, func) on its own
 extraction, and the clock report on the final database (own-6) read clk_core insertion 3.20 ns, skew
 0.49 ns and crossing skew 0.46 ns.
+
+A partial sign-off run on final-8 (signoff-6, the slack, clocks, electrical, antenna, parasitics,
+routing, LVS and DRC checks) found every loaded net annotated, so the parasitics check passes where
+it failed on eco-12. It read setup -0.106 ns at 3 endpoints in the 27-point kernel (TNS -0.16 ns),
+hold -0.092 ns at one scan-data endpoint from the memory steering's capture registers at the fast
+corner, 66 pins over the slew limit and 14 over capacitance (the worst a buffer from the ECO's repair
+driving 498 fF), and 3 antenna nets. The routing, LVS and DRC checks had not finished at the time of
+writing.

@@ -44,7 +44,7 @@ figures.
 | Insertion delay, clk_half and clk_qtr, from the clk_core pin | at most 3.6 ns | 2.71 and 2.89 ns | own-6 |
 | Skew within clk_core, clk_half, clk_qtr | at most 0.5 ns | 0.49, 0.06, 0.22 ns (0.78, 0.04, 0.30 ns on eco-12's older tree) | own-6; own-4 |
 | Skew between core and divided arrivals at the crossing register pairs | at most 0.6 ns | 0.46 ns (0.34 ns on eco-12) | own-6; own-4 |
-| Clock slew, port skew | 150 ps at the typical corner; registers on port paths within 3% of the period of their mean (1.2 ns in shift) | 188 ps at 8 pins at u_qtr_sync; 2.20 ns in shift at the divider's two clock registers against 1.2 ns (eco-12) | signoff-5 |
+| Clock slew, port skew | 150 ps at the typical corner; registers on port paths within 3% of the period of their mean (1.2 ns in shift) | slew passes (188 ps at u_qtr_sync on eco-12's older tree); 2.52 ns in shift at the divider's two clock registers against 1.2 ns | signoff-6; signoff-5 |
 | Detailed routing, Metal2 to Metal5 | no violation | 0 violations in 58 min (route-8); after the ECO 0 on eco-12, whose layout is open at 340 nets | route-8; signoff-5 |
 | LVS | no mismatch | fails on eco-12: 340 opens | signoff-5 |
 | Antennas | none | 3 nets over the ratio after the ECO's antenna round (eco-13), 45 before it on route-8; 5 on eco-12 | signoff-6; signoff-5 |
@@ -84,25 +84,26 @@ Open, each with its figure in signoff/pending:
 * The ECO stage's first whole run (eco-12) left 340 nets open: the nets that its shift session
   changed had neither guides nor wires, and global routing in the next session never took them. The
   stage now opens incremental global routing in the shift session too, and fails when any net of two
-  or more pins has no wire; in its mended form it has not yet finished (eco-13). Until it does, the
-  routing, LVS and parasitics checks and the views' read-back fail on eco-12, and the record check
-  fails because the figures moved from signoff-3.
-* clk_core's insertion delay, 3.21 ns against 3.0 ns on route-8: the transform engine's registers sit
+  or more pins has no wire. In that form (eco-13) it left no net without a wire, and signoff-6 found
+  every loaded net with parasitics. The routing, LVS and DRC checks of signoff-6 had not finished at the time of writing, so the
+  routing and LVS rows still stand on eco-12's 340 opens. The record check fails because the figures moved from
+  signoff-3's, which runs/signoff.csv still holds.
+* clk_core's insertion delay, 3.20 ns against 3.0 ns on final-8: the transform engine's registers sit
   four buffer levels below a gate three repeaters from the pin, and the library's fanout limit of
   eight sets that depth. The third attempt at the tree brought the skew within clk_core from 0.80 to
-  0.49 ns on the routed database (runs/clock_tree_designed.rst).
-* Port skew in shift at the divider's two clock registers (2.20 ns against 1.2 ns): in test_mode every
+  0.49 ns on the routed database, within its limit (runs/clock_tree_designed.rst).
+* Port skew in shift at the divider's two clock registers (2.52 ns against 1.2 ns, signoff-6): in test_mode every
   register takes its reset from the port, so every register is a port register in shift, and the
   divider must be clocked about 2 ns ahead of the core tree for the divided trees to land. Holding the
   divider registers' reset inactive in test_mode would end this; it is an RTL change and not made.
-  Clock slew at u_qtr_sync (188 ps) was measured on eco-12's tree; the new tree's groups by span are
-  meant to end it, and it has not been measured on route-8.
-* Setup in the transform engine's 20-point kernel, -0.151 ns at 3 endpoints after the ECO (eco-12): a
-  carry chain of about 8.9 ns whose two xnor2_1 cells drive 106 and 59 fF, which the ECO's repair
-  could not buffer (RSZ-0075).
-* Hold at one endpoint (-0.025 ns), 37 slew and 7 capacitance pins (the ECO's repair buffers
-  estimated before routing, some later found driving up to 482 fF), and 5 antenna nets, after the
-  ECO of eco-12.
+  Clock slew, 188 ps at u_qtr_sync on eco-12's older tree, passes on eco-13 since groups are split by
+  span.
+* Setup, -0.106 ns at 3 endpoints in the transform engine's 27-point kernel after the ECO (signoff-6);
+  on eco-12 the 20-point kernel's carry chain of about 8.9 ns, whose two xnor2_1 cells drive 106 and
+  59 fF, read -0.151 ns, and the ECO's repair could not buffer it (RSZ-0075).
+* Hold at one scan-data endpoint (-0.092 ns at the fast corner), 66 slew and 14 capacitance pins
+  (buffers that the ECO's repair sized on estimated wires, some found driving up to 498 fF once
+  routed), and 3 antenna nets, after the ECO of eco-13 (signoff-6).
 * The whole-design mutant draw at 25 of 30: the five survivors break rules that the specification
   now states, but the sign-off's design check refuses a bench that reaches inside the design, and the
   ports can't show them (runs/mutants.rst).
