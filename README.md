@@ -86,8 +86,9 @@ Open, each with its figure in signoff/pending:
   stage now opens incremental global routing in the shift session too, and fails when any net of two
   or more pins has no wire. In that form (eco-13) it left no net without a wire, and signoff-6 found
   every loaded net with parasitics. The routing, LVS and DRC checks of signoff-6 had not finished at the time of writing, so the
-  routing and LVS rows still stand on eco-12's 340 opens. The record check fails because the figures moved from
-  signoff-3's, which runs/signoff.csv still holds.
+  routing and LVS rows still stand on eco-12's 340 opens, and the views were read back only from
+  eco-12 (views-2, which fails on the same nets). The record check fails because the figures moved
+  from signoff-3's, which runs/signoff.csv still holds.
 * clk_core's insertion delay, 3.20 ns against 3.0 ns on final-8: the transform engine's registers sit
   four buffer levels below a gate three repeaters from the pin, and the library's fanout limit of
   eight sets that depth. The third attempt at the tree brought the skew within clk_core from 0.80 to
