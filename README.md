@@ -45,7 +45,7 @@ figures.
 | Skew within clk_core, clk_half, clk_qtr | at most 0.5 ns | 0.49, 0.06, 0.22 ns (0.78, 0.04, 0.30 ns on eco-12's older tree) | own-6; own-4 |
 | Skew between core and divided arrivals at the crossing register pairs | at most 0.6 ns | 0.46 ns (0.34 ns on eco-12) | own-6; own-4 |
 | Clock slew, port skew | 150 ps at the typical corner; registers on port paths within 3% of the period of their mean (1.2 ns in shift) | slew passes (188 ps at u_qtr_sync on eco-12's older tree); 2.52 ns in shift at the divider's two clock registers against 1.2 ns | signoff-6; signoff-5 |
-| Detailed routing, Metal2 to Metal5 | no violation | 0 violations in 58 min (route-8); after the ECO 0 on eco-12, whose layout is open at 340 nets | route-8; signoff-5 |
+| Detailed routing, Metal2 to Metal5 | no violation, no open net | 0 violations in 58 min (route-8), 0 after the ECO, and the routing check passes on eco-13; eco-12 was open at 340 nets | route-8, signoff-6; signoff-5 |
 | LVS | no mismatch | fails on eco-12: 340 opens | signoff-5 |
 | Antennas | none | 3 nets over the ratio after the ECO's antenna round (eco-13), 45 before it on route-8; 5 on eco-12 | signoff-6; signoff-5 |
 | Scan chains | eight, none ending on a synchronizer's first stage | eight, 18,254 flops, shift simulation passes on the final netlist | own-4 |
@@ -85,8 +85,8 @@ Open, each with its figure in signoff/pending:
   changed had neither guides nor wires, and global routing in the next session never took them. The
   stage now opens incremental global routing in the shift session too, and fails when any net of two
   or more pins has no wire. In that form (eco-13) it left no net without a wire, and signoff-6 found
-  every loaded net with parasitics. The routing, LVS and DRC checks of signoff-6 had not finished at the time of writing, so the
-  routing and LVS rows still stand on eco-12's 340 opens, and the views were read back only from
+  every loaded net with parasitics. signoff-6's routing check passes (no open net), and its LVS and DRC checks had not finished at
+  the time of writing, so the LVS row still stands on eco-12's 340 opens, and the views were read back only from
   eco-12 (views-2, which fails on the same nets). The record check fails because the figures moved
   from signoff-3's, which runs/signoff.csv still holds.
 * clk_core's insertion delay, 3.20 ns against 3.0 ns on final-8: the transform engine's registers sit
