@@ -748,5 +748,5 @@ ImageMagick (``convert final.png -resize 640x -colors 32 PNG8:layout.png``).
      - -0.092 ns (func and shift)
      -
      - not finished at the time of writing
-     - parasitics and routing pass (every loaded net annotated, no open net); clock slew passes; open: slack, electrical (66 slew, 14 capacitance pins), antenna (3 nets), clocks (port skew in shift 2.52 ns at the divider's two registers); LVS and DRC had not finished
+     - parasitics, routing and LVS pass (every loaded net annotated, no open net, no mismatch); clock slew passes; open: slack, electrical (66 slew, 14 capacitance pins), antenna (3 nets), clocks (port skew in shift 2.52 ns at the divider's two registers); DRC had not finished
      - eco_incremental.rst

@@ -149,5 +149,5 @@ routing, LVS and DRC checks) found every loaded net annotated, so the parasitics
 it failed on eco-12. It read setup -0.106 ns at 3 endpoints in the 27-point kernel (TNS -0.16 ns),
 hold -0.092 ns at one scan-data endpoint from the memory steering's capture registers at the fast
 corner, 66 pins over the slew limit and 14 over capacitance (the worst a buffer from the ECO's repair
-driving 498 fF), and 3 antenna nets. Its routing check passes: no signal net is open. The LVS and
-DRC checks had not finished at the time of writing.
+driving 498 fF), and 3 antenna nets. Its routing and LVS checks pass: no signal net is open, and the
+layout matches the netlist. The DRC check had not finished at the time of writing.

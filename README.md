@@ -46,7 +46,7 @@ figures.
 | Skew between core and divided arrivals at the crossing register pairs | at most 0.6 ns | 0.46 ns (0.34 ns on eco-12) | own-6; own-4 |
 | Clock slew, port skew | 150 ps at the typical corner; registers on port paths within 3% of the period of their mean (1.2 ns in shift) | slew passes (188 ps at u_qtr_sync on eco-12's older tree); 2.52 ns in shift at the divider's two clock registers against 1.2 ns | signoff-6; signoff-5 |
 | Detailed routing, Metal2 to Metal5 | no violation, no open net | 0 violations in 58 min (route-8), 0 after the ECO, and the routing check passes on eco-13; eco-12 was open at 340 nets | route-8, signoff-6; signoff-5 |
-| LVS | no mismatch | fails on eco-12: 340 opens | signoff-5 |
+| LVS | no mismatch | passes on eco-13; failed on eco-12 with 340 opens | signoff-6; signoff-5 |
 | Antennas | none | 3 nets over the ratio after the ECO's antenna round (eco-13), 45 before it on route-8; 5 on eco-12 | signoff-6; signoff-5 |
 | Scan chains | eight, none ending on a synchronizer's first stage | eight, 18,254 flops, shift simulation passes on the final netlist | own-4 |
 | Control outputs known after reset, four-state simulation of the RTL | no X or Z | dmp_valid, dmp_first, reg_ack known | own-4 |
@@ -85,8 +85,8 @@ Open, each with its figure in signoff/pending:
   changed had neither guides nor wires, and global routing in the next session never took them. The
   stage now opens incremental global routing in the shift session too, and fails when any net of two
   or more pins has no wire. In that form (eco-13) it left no net without a wire, and signoff-6 found
-  every loaded net with parasitics. signoff-6's routing check passes (no open net), and its LVS and DRC checks had not finished at
-  the time of writing, so the LVS row still stands on eco-12's 340 opens, and the views were read back only from
+  every loaded net with parasitics. signoff-6's routing and LVS checks pass on eco-13 (no open net, no mismatch); its DRC check had
+  not finished at the time of writing, and the views were read back only from
   eco-12 (views-2, which fails on the same nets). The record check fails because the figures moved
   from signoff-3's, which runs/signoff.csv still holds.
 * clk_core's insertion delay, 3.20 ns against 3.0 ns on final-8: the transform engine's registers sit
