@@ -46,6 +46,7 @@ module clock_reset
   logic       frame_run;
   logic       divided_run;
   logic       divided_reset_n;
+  logic       divider_reset_n;
   logic       half_sync_n;
   logic       qtr_sync_n;
   logic       test_enable;
@@ -90,9 +91,14 @@ module clock_reset
     end
   end
 
-  // divided clocks, reset high to match the cleared count
-  always_ff @(posedge clk_core or negedge core_reset_n) begin
-    if (!core_reset_n) begin
+  // divided clocks, reset high to match the cleared count. In test_mode the bypass multiplexers
+  // ignore them, so their reset is held inactive there: they sit on the early tap of the clk_core
+  // tree, about 2 ns ahead of the core registers, and would otherwise be the only registers on the
+  // reset ports' paths in shift that are clocked so early.
+  assign divider_reset_n = core_reset_n | test_mode;
+
+  always_ff @(posedge clk_core or negedge divider_reset_n) begin
+    if (!divider_reset_n) begin
       half_clock <= 1'b1;
       qtr_clock <= 1'b1;
     end else begin
