@@ -116,8 +116,8 @@ proc repeater_chain {name input corners stages} {
 # until the net's own driver has at most limit loads. The first level takes the first cell and
 # every later level the second. A macro's clock pin has a buffer of its own beside it, since a
 # slow edge there lengthens the macro's access. Every sink of the net is the same number of levels
-# down. A group spans at most 200 um at the first level and three times
-# as much at each further one. The buffers of each level are kept in ::tree_levels under the name.
+# down. A group spans at most 200 um at the first level and three times as much at each further
+# one. The buffers of each level are kept in ::tree_levels under the name.
 proc fanout_tree {net limit masters name} {
     set level 0
     set clock [expr {[$net getSigType] eq "CLOCK"}]

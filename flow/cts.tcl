@@ -167,8 +167,10 @@ foreach gate [concat $root_gates $divided_gates] {
 
 # The transform engine's own register-bank gates drive one buffer beside them and a tree by place.
 set local_gates 0
+set local_clocks {}
 foreach inst [$block getInsts] {
     if {[string match sg13g2_slgcp_* [[$inst getMaster] getName]] && $inst ni $root_gates && $inst ni $divided_gates} {
+        lappend local_clocks [$inst findITerm CLK]
         set name local_gate_[incr local_gates]
         set loads [gate_sinks $inst]
         lassign [iterm_point [$inst findITerm GCLK]] x y
@@ -254,12 +256,6 @@ set other_trees [lmap name [lsort [array names ::tree_levels]] {
     if {$name in $local_trees || $name eq "test_enable"} continue else {set name}
 }]
 balance_groups $balance_log [subtree_heads $local_trees] 0.06
-set local_clocks {}
-foreach inst [$block getInsts] {
-    if {[string match sg13g2_slgcp_* [[$inst getMaster] getName]] && $inst ni $root_gates && $inst ni $divided_gates} {
-        lappend local_clocks [$inst findITerm CLK]
-    }
-}
 balance_heads $balance_log $local_clocks 0.06
 balance_groups $balance_log [subtree_heads $other_trees] 0.06
 report_arrivals $balance_log "subtrees balanced"
