@@ -13,7 +13,7 @@ ORFS = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk PROJECT=$(
 	NUM_CORES=$(THREADS) WORK_HOME=$(abspath $(BUILD))/orfs RESULTS_DIR=$(abspath $(BUILD))/synth \
 	LOG_DIR=$(abspath $(BUILD))/synth/logs REPORTS_DIR=$(abspath $(BUILD))/synth/reports OBJECTS_DIR=$(abspath $(BUILD))/synth/objects
 
-.PHONY: synth floorplan scan pdn place cts grt route eco final gds views signoff ci ci-function ci-layout clean FORCE
+.PHONY: synth floorplan scan pdn place cts grt route eco eco2 final gds views signoff ci ci-function ci-layout clean FORCE
 .DELETE_ON_ERROR:
 
 synth: $(BUILD)/synth/1_synth.odb
@@ -25,6 +25,7 @@ cts: $(BUILD)/cts/cts.odb
 grt: $(BUILD)/grt/grt.odb
 route: $(BUILD)/route/route.odb
 eco: $(BUILD)/eco/eco.odb
+eco2: $(BUILD)/eco2/eco.odb
 final: $(BUILD)/final/final.odb
 gds: $(BUILD)/final/final.gds
 
@@ -38,8 +39,10 @@ INPUTS_place = flow/place.tcl flow/scan_stitch.tcl flow/clock_root.tcl flow/corn
 INPUTS_cts = flow/cts.tcl flow/cts_shift.tcl flow/cts_hold.tcl flow/clock_balance.tcl flow/clock_trunk.tcl flow/clock_root.tcl flow/session.tcl flow/corners.tcl flow/slack_log.tcl flow/config.mk $(SDC) $(BUILD)/place/place.odb
 INPUTS_grt = flow/grt.tcl flow/session.tcl flow/supplies.tcl flow/corners.tcl flow/slack_log.tcl flow/config.mk $(SDC) $(BUILD)/cts/cts.odb
 INPUTS_route = flow/route.tcl flow/supplies.tcl $(BUILD)/grt/grt.odb
-INPUTS_eco = flow/eco.tcl flow/eco_shift.tcl flow/eco_extract.tcl flow/eco_cells.tcl flow/session.tcl flow/extract.tcl flow/supplies.tcl flow/corners.tcl flow/slack_log.tcl flow/config.mk $(SDC) $(BUILD)/route/route.odb
-INPUTS_final = flow/final.tcl flow/extract.tcl flow/corners.tcl flow/slack_log.tcl flow/config.mk $(SDC) $(BUILD)/eco/eco.odb
+ECO_SCRIPTS = flow/eco.tcl flow/eco_shift.tcl flow/eco_extract.tcl flow/eco_cells.tcl flow/session.tcl flow/extract.tcl flow/supplies.tcl flow/corners.tcl flow/slack_log.tcl flow/config.mk $(SDC)
+INPUTS_eco = $(ECO_SCRIPTS) $(BUILD)/route/route.odb
+INPUTS_eco2 = $(ECO_SCRIPTS) $(BUILD)/eco/eco.odb
+INPUTS_final = flow/final.tcl flow/extract.tcl flow/corners.tcl flow/slack_log.tcl flow/config.mk $(SDC) $(BUILD)/eco2/eco.odb
 
 $(BUILD)/floorplan/inputs.sha: $(BUILD)/synth/1_synth.odb
 $(BUILD)/scan/inputs.sha: $(BUILD)/floorplan/floorplan.odb
@@ -49,7 +52,8 @@ $(BUILD)/cts/inputs.sha: $(BUILD)/place/place.odb
 $(BUILD)/grt/inputs.sha: $(BUILD)/cts/cts.odb
 $(BUILD)/route/inputs.sha: $(BUILD)/grt/grt.odb
 $(BUILD)/eco/inputs.sha: $(BUILD)/route/route.odb
-$(BUILD)/final/inputs.sha: $(BUILD)/eco/eco.odb
+$(BUILD)/eco2/inputs.sha: $(BUILD)/eco/eco.odb
+$(BUILD)/final/inputs.sha: $(BUILD)/eco2/eco.odb
 
 # a stamp is rewritten only when the hashes differ, so its date moves only then
 $(BUILD)/%/inputs.sha: FORCE
@@ -89,11 +93,22 @@ $(BUILD)/route/route.odb: $(BUILD)/route/inputs.sha
 	$(RUN)
 
 # the last slew, setup, hold and antenna misses, repaired on the routed database with the extracted wires:
-# extraction alone, shift's hold, then the functional mode, which routes again only the changed nets
+# extraction alone, shift's hold, then the functional mode, which routes again only the changed nets.
+# The repair sizes its new buffers on estimated wires, so a second round (eco2) repairs them again on
+# the wires that the first round routed.
+ECO_ROUND = $(OPENROAD) flow/eco_extract.tcl 2>&1 | tee $(@D)/eco_extract.log; \
+	$(OPENROAD) flow/eco_shift.tcl 2>&1 | tee $(@D)/eco_shift.log; \
+	$(OPENROAD) flow/eco.tcl 2>&1 | tee $(@D)/eco.log
+
+$(BUILD)/eco/eco.odb: export ECO_INPUT = $(abspath $(BUILD))/route/route.odb
+$(BUILD)/eco/eco.odb: export ECO_DIR = $(abspath $(BUILD))/eco
 $(BUILD)/eco/eco.odb: $(BUILD)/eco/inputs.sha
-	$(OPENROAD) flow/eco_extract.tcl 2>&1 | tee $(@D)/eco_extract.log
-	$(OPENROAD) flow/eco_shift.tcl 2>&1 | tee $(@D)/eco_shift.log
-	$(RUN)
+	set -e; $(ECO_ROUND)
+
+$(BUILD)/eco2/eco.odb: export ECO_INPUT = $(abspath $(BUILD))/eco/eco.odb
+$(BUILD)/eco2/eco.odb: export ECO_DIR = $(abspath $(BUILD))/eco2
+$(BUILD)/eco2/eco.odb: $(BUILD)/eco2/inputs.sha
+	set -e; $(ECO_ROUND)
 
 $(BUILD)/final/final.odb: $(BUILD)/final/inputs.sha
 	$(RUN)

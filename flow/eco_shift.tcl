@@ -1,11 +1,11 @@
 source flow/corners.tcl
 source flow/eco_cells.tcl
-read_db $::env(BUILD)/route/route.odb
+read_db $::env(ECO_INPUT)
 set ::clock_tree_built 1
 read_sdc constraints/tetbury_ce.shift.sdc
 source flow/session.tcl
 foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $::env(BUILD)/eco/route_$corner.spef
+    read_spef -corner $corner $::env(ECO_DIR)/input_$corner.spef
 }
 
 # Shift's hold is repaired first, in a session of its own because the two modes' constraints can't
@@ -19,7 +19,7 @@ repair_timing -hold -hold_margin 0.05
 set changed [place_changed_cells $held]
 unroute $changed
 global_route -end_incremental
-set log [open $::env(BUILD)/eco/shift_nets.txt w]
+set log [open $::env(ECO_DIR)/shift_nets.txt w]
 puts $log [join $changed \n]
 close $log
-write_db $::env(BUILD)/eco/shift.odb
+write_db $::env(ECO_DIR)/shift.odb
