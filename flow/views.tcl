@@ -55,6 +55,24 @@ foreach {name divisor} {clk_half 2 clk_qtr 4} {
 set_sense -type clock -stop_propagation -clocks [get_clocks {clk_half clk_qtr}] $core_loads
 write_timing_model -library_name $library -cell_name tetbury_ce $liberty
 
+# Mean clock arrival at each domain's registers, counted from the clock's port as the port budgets
+# count it. The chip must deliver its neighbours' clocks at these arrivals, not at the clock tree paths,
+# whose minimum is the divider's early tap. It is measured after the models, because a timing update
+# with derates before write_timing_model leaks derated clock arrivals into its clock-to-output arcs. The
+# divided clocks' second source on the clk_core port stops at the port's loads, so every register still
+# sees the block's own clocks.
+set arrivals {}
+foreach {clock port} {clk_core clk_core clk_half clk_core clk_qtr clk_core clk_sys clk_sys} {
+    lappend arrivals [list $clock $port [format %.3f [mean_clock_arrival $clock]]]
+}
+set file [open $views/tetbury_ce_$corner.latency w]
+puts $file "# written by flow/views.tcl: mean clock arrival at the block's registers at $corner, in ns from the port"
+puts $file "# clock port arrival"
+foreach line $arrivals {
+    puts $file [join $line]
+}
+close $file
+
 # A port with several clocks gets no clock tree path, so clk_core's pin group comes from the first model.
 proc pin_group {text name} {
     set start [string first "pin(\"$name\")" $text]
@@ -91,6 +109,9 @@ foreach bterm [[ord::get_db_block] getBTerms] {
     set model [string replace $model {*}[pin_group $model $name] $pg_pin]
 }
 regsub {(\n\s*nom_voltage[^\n]*\n)} $model "\\1$voltage_map" model
+
+set latency [join [lmap line $arrivals {lassign $line clock port time; string cat "$clock $time from $port"}] ", "]
+regsub {(\n\s*cell\s*\("tetbury_ce"\)\s*\{\n)} $model "\\1    comment : \"mean clock arrival at the registers in ns: $latency\";\n" model
 
 # Before the clock tree the clocks are ideal and the arcs hold no latency, so there is no clock tree
 # path to give either.

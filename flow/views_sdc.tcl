@@ -16,8 +16,9 @@ file delete $views/$mode.sdc.raw
 
 set sdc [open $views/tetbury_ce.$mode.sdc w]
 puts $sdc "# written by flow/views_sdc.tcl from $source, naming the block's ports alone"
-puts $sdc "# Budgets count from the mean clock arrival at the block's registers. A chip tree balanced to the"
-puts $sdc "# clock tree paths in the block's Liberty gives the neighbours' registers the same arrival."
+puts $sdc "# Budgets count from the mean clock arrival at the block's registers, which tetbury_ce_<corner>.latency"
+puts $sdc "# gives for each clock. A chip tree that delivers the neighbours' clocks at these arrivals, not at the"
+puts $sdc "# clock tree paths in the block's Liberty, gives their registers the block's timing."
 set divided {}
 set dropped 0
 foreach line [split $raw "\n"] {

@@ -12,13 +12,37 @@ CORNERS = ("slow", "typ", "fast")
 TIMED = ("slow", "fast")
 GROUPS = ("syn_inputs", "dmp_ready", "dmp_outputs", "div_sync", "reg_inputs", "reg_outputs",
           "scan_inputs", "scan_outputs", "resets")
+# why the harness differs from the block, by port group
+DIFFERENCES = {
+    "syn_inputs": "The Liberty's check arcs hold the block's data and clock delays without derates, which "
+                  "loosens setup in the harness, while hold gains less because the block's own timing also "
+                  "removes the reconvergence pessimism of its divider (0.08 ns at slow), which the "
+                  "neighbour's separate divider does not share.",
+    "dmp_ready": "As for syn_inputs, on clk_half.",
+    "dmp_outputs": "The harness takes the neighbour's whole clk_half arrival as source latency, late for hold "
+                   "and early for setup, where the block takes the tree after its divider with each check's "
+                   "own early or late delay and removes the divider's reconvergence pessimism, so both "
+                   "checks lose that tree's derate spread and the divider's credit (0.25 ns at slow).",
+    "div_sync": "The Liberty's check arcs hold the block's data and clock delays without derates, so the "
+                "harness is looser on both checks by about 5% of them.",
+    "reg_inputs": "As for div_sync, on the shorter clk_sys tree.",
+    "reg_outputs": "Within 5 ps, because the output arcs hold the launch without derates and the chip "
+                   "derates them as a cell delay.",
+    "scan_inputs": "As for div_sync, and setup by another 0.3 ns, because scan_in[6] reaches a clk_half "
+                   "synchronizer that the Liberty checks against clk_core with clk_core's 0.3 ns setup "
+                   "uncertainty instead of clk_half's 0.6 ns.",
+    "scan_outputs": "As for reg_outputs.",
+    "resets": "The 10 ns bound ignores the capture latency in the block, but the Liberty's reset arcs are "
+              "setup arcs net of it, so rst_core_n gains clk_core's latency in the harness and the worst "
+              "reset becomes rst_sys_n.",
+}
 # arcs that every bit of a functional port needs in each Liberty
 ARCS = ((r"syn_.*|dmp_ready|reg_(req|write|addr|wdata)(\[\d+\])?|div_sync", {"setup_rising", "hold_rising"}),
         (r"rst_(core|sys)_n", {"setup_rising"}),
         (r"dmp_(valid|first|re|im|csi)(\[\d+\])?|reg_(ack|rdata)(\[\d+\])?", {"rising_edge"}))
 VIEWS = ["tetbury_ce.gds", "tetbury_ce.lef", "tetbury_ce.v", "tetbury_ce_pg.v",
          "tetbury_ce.func.sdc", "tetbury_ce.shift.sdc"]
-VIEWS += [f"tetbury_ce_{corner}.{kind}" for corner in CORNERS for kind in ("lib", "spef")]
+VIEWS += [f"tetbury_ce_{corner}.{kind}" for corner in CORNERS for kind in ("lib", "spef", "latency")]
 
 failures = []
 
@@ -192,6 +216,12 @@ def main():
                 if found and found.get(key) is None:
                     fail(f"{name} {corner}: {key[0]} {key[1]} is not timed through the abstract")
 
+    # the chip must meet every port budget at the sign-off corners once its tree follows the latency view
+    for corner in TIMED:
+        for (group, side), slack in sorted(item for item in harness[corner].items() if isinstance(item[0], tuple)):
+            if slack is not None and slack < 0:
+                fail(f"harness {corner}: {group} {side} slack {slack:.3f} ns")
+
     table = ["| Ports | Check | Corner | Block | Abstract, harness | Difference | Abstract, boundary |",
              "|---|---|---|---:|---:|---:|---:|"]
     for group in GROUPS:
@@ -205,9 +235,12 @@ def main():
                     continue
                 table.append(f"| {group} | {side} | {corner} | {number(block)} | {number(through)} | "
                              f"{number(difference)} | {number(edge)} |")
-    trees = [f"chip tree at {corner}: " + ", ".join(" ".join(fields) for fields in found.get("tree", []))
+    trees = [f"chip tree at {corner}, target and arrival in ns: "
+             + ", ".join(f"{clock} {target} {arrival}" for clock, target, arrival in found.get("tree", []))
              for corner, found in harness.items()]
-    text = "\n".join(report + [""] + table + [""] + trees + [""] + [f"FAIL: {message}" for message in failures])
+    notes = ["Harness against block:"] + [f"- {group}: {DIFFERENCES[group]}" for group in GROUPS]
+    text = "\n".join(report + [""] + table + [""] + notes + [""] + trees + [""]
+                     + [f"FAIL: {message}" for message in failures])
     (args.out / "views_check.md").write_text(text + "\n")
     print(text)
     print("views check:", "FAIL" if failures else "pass")

@@ -45,24 +45,47 @@ proc fail {message} {
     puts "FAIL: $message"
 }
 
-# middle of a port's clock tree paths in a Liberty, the chip tree's target for its neighbours
-proc tree_insertion {liberty port} {
+# the latency view's arrivals by clock, which the Liberty's cell comment must repeat
+proc latency_targets {view liberty} {
+    set targets {}
+    set file [open $view]
+    foreach line [split [read $file] "\n"] {
+        if {[regexp {^\s*(#|$)} $line]} {
+            continue
+        }
+        if {![regexp {^(\S+) (\S+) ([-0-9.]+)$} $line -> clock port time]} {
+            fail "[file tail $view]: unparsed line '$line'"
+            continue
+        }
+        dict set targets $clock $time
+    }
+    close $file
     set file [open $liberty]
     set text [read $file]
     close $file
-    set start [string first "pin(\"$port\")" $text]
-    set end [string first "pin(" $text [expr {$start + 1}]]
-    set group [string range $text $start $end]
-    set values {}
-    foreach side {min max} {
-        set pattern [string map [list SIDE $side] {SIDE_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([-0-9.e]+)"\)}]
-        if {![regexp $pattern $group -> value]} {
-            fail "$liberty has no $side clock tree path on $port"
-            return 0.0
-        }
-        lappend values $value
+    if {![regexp {comment : "mean clock arrival at the registers in ns: ([^"]*)"} $text -> stated]} {
+        fail "[file tail $liberty] states no mean clock arrival"
     }
-    return [expr {([lindex $values 0] + [lindex $values 1]) / 2}]
+    foreach clock {clk_core clk_half clk_qtr clk_sys} {
+        if {![dict exists $targets $clock]} {
+            fail "[file tail $view] gives no arrival for $clock"
+            dict set targets $clock 0.0
+        } elseif {[info exists stated] && ![regexp "(^|, )$clock [dict get $targets $clock] from " $stated]} {
+            fail "[file tail $liberty] states another arrival for $clock than [file tail $view]"
+        }
+    }
+    return $targets
+}
+
+# a clock's rising arrival at a pin, midway between early and late, as the port budgets take it
+proc clock_arrival {pin clock} {
+    sta::worst_slack_cmd max
+    set times [::clock_arrival::at_vertex [lindex [[get_pins $pin] vertices] 0] rise 1]
+    if {![dict exists $times $clock]} {
+        fail "$clock does not reach $pin"
+        return 0.0
+    }
+    return [sta::time_sta_ui [lindex [dict get $times $clock] 1]]
 }
 
 switch $role {
@@ -172,14 +195,41 @@ switch $role {
         if {$role eq "harness"} {
             read_sdc scripts/views_harness.sdc
 
-            # The chip tree reaches the neighbours and the chip's registers as late as the block's own
-            # registers, taken as the middle of the clock tree paths in the Liberty. Views written
-            # before the block's tree hold no latency.
+            # The chip tree delivers each clock at the block's mean arrival for its domain, counted
+            # from the block's clock pin: clk_core and clk_sys at the chip's own registers, and the
+            # divided clocks after the neighbours' dividers, which sit on an early tap. Views written
+            # before the block's tree hold no latency, and the tree is then left at its cells' delay.
+            source /opt/signoff/sdc.tcl
             set built [file exists $::env(BUILD)/final/final.odb]
-            foreach {tree port} {u_core_tree clk_core u_sys_tree clk_sys} {
-                set insertion [expr {$built ? [tree_insertion $liberty $port] : 0.0}]
-                set_assigned_delay -cell -from $tree/A -to $tree/X $insertion
-                puts $rows [format "tree %s %.3f" $port $insertion]
+            set targets [latency_targets $views/tetbury_ce_$corner.latency $liberty]
+            set chip_tree {clk_core u_core_tree clk_core clk_sys u_sys_tree clk_sys
+                clk_half u_half_tree clk_core clk_qtr u_qtr_tree clk_core}
+            foreach {clock tree port} $chip_tree {
+                set_assigned_delay -cell -from $tree/A -to $tree/X 0.0
+            }
+            set trees {}
+            foreach {clock tree port} $chip_tree {
+                set target [dict get $targets $clock]
+                set delay [expr {$target + [clock_arrival u_block/$port $port] - [clock_arrival $tree/X $clock]}]
+                if {!$built} {
+                    set delay 0.0
+                } elseif {$delay < 0} {
+                    fail "$tree can't deliver $clock as early as $target ns"
+                    set delay 0.0
+                }
+                set_assigned_delay -cell -from $tree/A -to $tree/X $delay
+                lappend trees $clock $tree $port $target
+            }
+
+            # OpenSTA keeps the divided clocks' source latency from the first timing update across
+            # set_assigned_delay, so the delays are invalidated by hand.
+            sta::delays_invalid
+            foreach {clock tree port target} $trees {
+                set arrival [expr {[clock_arrival $tree/X $clock] - [clock_arrival u_block/$port $port]}]
+                puts $rows [format "tree %s %.3f %.3f" $clock $target $arrival]
+                if {$built && abs($arrival - $target) > 0.002} {
+                    fail [format "%s reaches %s at %.3f ns, not at %.3f ns" $clock $tree $arrival $target]
+                }
             }
             report_checks -through [get_pins u_block/syn_*] -path_delay min_max -format full_clock_expanded -digits 3
             report_checks -through [get_pins u_block/dmp_ready] -path_delay min_max -format full_clock_expanded -digits 3

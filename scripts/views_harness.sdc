@@ -4,12 +4,12 @@ set_clock_uncertainty -setup 0.3 [get_clocks clk_core]
 set_clock_uncertainty -hold 0.05 [get_clocks clk_core]
 
 # clk_qtr, the synchronizer's clock, divided from clk_core by its own divider on the block's div_sync
-create_generated_clock -name clk_qtr -source [get_ports clk_core] -divide_by 4 [get_pins u_syn_buffer/X]
+create_generated_clock -name clk_qtr -source [get_ports clk_core] -divide_by 4 [get_pins u_qtr_tree/X]
 set_clock_uncertainty -setup 1.2 [get_clocks clk_qtr]
 set_clock_uncertainty -hold 0.05 [get_clocks clk_qtr]
 
 # clk_half, the demapper's clock, likewise
-create_generated_clock -name clk_half -source [get_ports clk_core] -divide_by 2 [get_pins u_dmp_buffer/X]
+create_generated_clock -name clk_half -source [get_ports clk_core] -divide_by 2 [get_pins u_half_tree/X]
 set_clock_uncertainty -setup 0.6 [get_clocks clk_half]
 set_clock_uncertainty -hold 0.05 [get_clocks clk_half]
 
@@ -50,16 +50,16 @@ set_multicycle_path 1 -hold -start -from [get_clocks clk_core] -to [get_clocks c
 
 # synchronizer ports, budgets from the synchronizer's divided clock
 set syn_inputs [get_ports syn_*]
-set_input_delay -clock clk_qtr -reference_pin [get_pins u_syn_buffer/X] -max 18.0 $syn_inputs
-set_input_delay -clock clk_qtr -reference_pin [get_pins u_syn_buffer/X] -min 0.0 $syn_inputs
+set_input_delay -clock clk_qtr -reference_pin [get_pins u_qtr_tree/X] -max 18.0 $syn_inputs
+set_input_delay -clock clk_qtr -reference_pin [get_pins u_qtr_tree/X] -min 0.0 $syn_inputs
 
 # demapper port
 set dmp_inputs [get_ports dmp_* -filter "direction == input"]
 set dmp_outputs [get_ports dmp_* -filter "direction == output"]
-set_input_delay -clock clk_half -reference_pin [get_pins u_dmp_buffer/X] -max 10.0 $dmp_inputs
-set_input_delay -clock clk_half -reference_pin [get_pins u_dmp_buffer/X] -min 0.0 $dmp_inputs
-set_output_delay -clock clk_half -reference_pin [get_pins u_dmp_buffer/X] -max 10.0 $dmp_outputs
-set_output_delay -clock clk_half -reference_pin [get_pins u_dmp_buffer/X] -min 0.0 $dmp_outputs
+set_input_delay -clock clk_half -reference_pin [get_pins u_half_tree/X] -max 10.0 $dmp_inputs
+set_input_delay -clock clk_half -reference_pin [get_pins u_half_tree/X] -min 0.0 $dmp_inputs
+set_output_delay -clock clk_half -reference_pin [get_pins u_half_tree/X] -max 10.0 $dmp_outputs
+set_output_delay -clock clk_half -reference_pin [get_pins u_half_tree/X] -min 0.0 $dmp_outputs
 
 # register port
 set reg_inputs [get_ports reg_* -filter "direction == input"]
