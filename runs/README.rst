@@ -750,3 +750,43 @@ ImageMagick (``convert final.png -resize 640x -colors 32 PNG8:layout.png``).
      - not finished at the time of writing
      - parasitics, routing and LVS pass (every loaded net annotated, no open net, no mismatch); clock slew passes; open: slack, electrical (66 slew, 14 capacitance pins), antenna (3 nets), clocks (port skew in shift 2.52 ns at the divider's two registers); DRC had not finished
      - eco_incremental.rst
+   * - views-3
+     - final-8 (eco-13), views scripts of commit bd1f99c
+     - the views by the recipe of ``make views``, then their read-back check
+     -
+     -
+     -
+     -
+     -
+     - passes; every loaded net has parasitics; the chip harness, clocked at the middle of the Liberty's clock tree paths, read hold -0.67 ns at scan_in and -0.07 ns at the synchronizer inputs, on which the check did not then fail
+     - views_readback.rst
+   * - views-4
+     - final-8 (eco-13), commit a520129
+     - the views with the mean-arrival latency view, and the check with the harness clocked at it
+     -
+     -
+     -
+     -
+     -
+     - passes, every harness slack positive; fails on the old middle-of-tree latency
+     - views_readback.rst
+   * - eco-14
+     - eco-13, ECO scripts of commit 930249f, by hand, 4 threads
+     - second ECO round: shift 68 hold buffers, functional 49 cells (32 buffers), 220 nets routed again, antenna round (16 diodes); final-9 and GDS
+     - -0.037 ns (final stage)
+     -
+     - +0.050 ns (final stage)
+     -
+     - 0 after 5 router iterations; 0 after the antenna round's 4
+     - 0 antenna nets; no net without a wire
+     - eco_incremental.rst
+   * - own-7
+     - final-9 (eco-14)
+     - the own clock report
+     -
+     -
+     -
+     -
+     -
+     - insertion clk_core 3.20 ns (fails), clk_half 2.71, clk_qtr 2.90 ns; skew 0.49, 0.06, 0.22 ns (passes); crossing skew 0.46 ns
+     - clock_tree_designed.rst

@@ -151,3 +151,53 @@ hold -0.092 ns at one scan-data endpoint from the memory steering's capture regi
 corner, 66 pins over the slew limit and 14 over capacitance (the worst a buffer from the ECO's repair
 driving 498 fF), and 3 antenna nets. Its routing and LVS checks pass: no signal net is open, and the
 layout matches the netlist. The DRC check had not finished at the time of writing.
+
+eco-14: a second round on eco-13
+================================
+
+signoff-6's worst paths showed why eco-13 left slew, capacitance and setup misses. The functional
+session's repair sizes every buffer that it adds on a net without parasitics (EST-0027, wire-load
+models), so its new buffers are sized for no wire at all. Routed, fanout33225 (sg13g2_buf_1) drove
+329 fF with a 2.07 ns slew on the 27-point kernel's worst path, and fanout33199 (sg13g2_buf_1) drove
+321 fF with a 2.02 ns slew in the core reset's tree:
+
+.. code-block:: text
+
+        8  328.7578    2.0688    1.6652    5.5147 ^ fanout33225/X (sg13g2_buf_1)
+        1  136.4476    1.7467    1.4042   11.6177 ^ u_transform_engine/u_kernel27/u_stage1/u_butterfly/_5561_/Y (sg13g2_xnor2_1)
+                                          -0.1059   slack (VIOLATED)
+
+The stage therefore runs twice. The second round (eco2) takes the first round's database and repeats
+extraction, shift's hold, the functional repair, routing of the changed nets and the antenna round,
+now on the wires that the first round routed. eco-14 ran that round by hand on eco-13 (the scripts of
+commit 930249f, 4 threads, beside the flow of place-8 onwards and the views' check), and final-9 and
+its GDS followed:
+
+* extraction 174 s; the shift session repaired 70 hold endpoints with 68 buffers (136 nets) in 219 s;
+* the functional session found 33 slew, 9 fanout and 18 capacitance violations (15 cells resized, 32
+  buffers in 45 nets). Setup then missed at 2 endpoints by at most 0.042 ns and was repaired to
+  +0.013 ns with one pin swap, and 2 hold buffers were added: 49 cells, 84 nets, and with the shift
+  nets 220 nets routed again;
+* the router went from 1,647 violations to none in five iterations; check_antennas found 11 nets,
+  the antenna round inserted 16 diodes, and its router reached none in four iterations. No antenna
+  net and no net without a wire remained. The session took 111 minutes, about 12 of them for each
+  router pass over the die at 4 threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Final stage's own extraction
+     - final-8 (eco-13)
+     - final-9 (eco-14)
+   * - Setup, slow
+     - -0.106 ns
+     - -0.037 ns
+   * - Hold, fast
+     - -0.072 ns
+     - +0.050 ns
+   * - Antenna nets after the stage
+     - 3
+     - 0
+
+The clock report on final-9 (own-7) reads as on final-8: clk_core insertion 3.20 ns, skew 0.49 ns,
+crossing skew 0.46 ns.

@@ -109,3 +109,62 @@ the LEF or the GDS, a gap in an obstruction, a pin moved to another layer, a tru
 Liberty written with the plain constraints, one port bit without arcs, a Liberty at the wrong
 corner, a missing supply pin, a renamed top cell, a SPEF without one net, a netlist without one
 instance or one supply connection, and a misspelt port in the boundary SDC.
+
+Views from final-8, and the chip tree's latency
+===============================================
+
+views-3 built the views from final-8 (eco-13) by the recipe of ``make views`` with the scripts of
+commit bd1f99c, and the check passed: every view was read back, and every loaded net has parasitics
+in the three SPEF files (8,446 unloaded nets have none). Its harness table showed chip-level hold
+misses that the block does not have, while the check itself did not fail on them:
+
+.. code-block:: text
+
+   | syn_inputs | hold | slow |    0.452 |   -0.070 |   -0.523 |    1.038 |
+   | div_sync | hold | fast |    0.355 |   -0.058 |   -0.413 |    0.621 |
+   | scan_inputs | hold | slow |    0.244 |   -0.674 |   -0.918 |    0.320 |
+   chip tree at slow: clk_core 1.541, clk_sys 0.954
+
+The harness set its chip tree to the middle of the clk_core pin's clock tree paths in the Liberty,
+1.54 ns at the slow corner. The minimum of those paths is the divider's early tap, so the middle lies
+about 1.1 ns ahead of the mean arrival at the block's registers, from which every port budget counts.
+The neighbours were clocked that much too early.
+
+The views now carry that mean arrival for each clock and corner, in a ``.latency`` view and in a
+comment of the Liberty's cell, and the integration notes give it as the target of the chip's tree.
+The harness puts the neighbours' dividers on an early chip tap and delivers each clock at its target,
+and the check fails on any negative harness slack at the slow or fast corner. views-4 (commit
+a520129, on final-8) passes with every harness slack positive, within 0.26 ns of the block's own
+hold at every port group. On a copy of the views with the old middle-of-tree latency the check
+failed:
+
+.. code-block:: text
+
+   FAIL: harness slow: syn_inputs hold slack -0.449 ns
+   FAIL: harness slow: scan_inputs hold slack -0.675 ns
+   FAIL: harness fast: div_sync hold slack -0.059 ns
+   views check: FAIL
+
+.. list-table:: Mean arrival at the block's registers, views-4
+   :header-rows: 1
+
+   * - Clock
+     - Slow
+     - Typical
+     - Fast
+   * - clk_core
+     - 2.675 ns
+     - 1.770 ns
+     - 1.212 ns
+   * - clk_half, from clk_core
+     - 2.454 ns
+     - 1.576 ns
+     - 1.050 ns
+   * - clk_qtr, from clk_core
+     - 2.532 ns
+     - 1.620 ns
+     - 1.079 ns
+   * - clk_sys
+     - 0.962 ns
+     - 0.630 ns
+     - 0.429 ns
