@@ -127,7 +127,8 @@ $(BUILD)/final/final.gds: $(BUILD)/final/final.odb
 		-rd layer_map=$(PLATFORM_DIR)/sg13g2.map -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(BUILD)/final/gds.log
 
 # Views for chip integration, from the final database and GDS: the GDS, the abstract, both netlists,
-# Liberty and parasitics at each corner, and the constraints of both modes at the block's boundary.
+# Liberty, parasitics and the clocks' mean arrivals at each corner, and the constraints of both modes
+# at the block's boundary.
 VIEWS = $(BUILD)/views
 VIEWS_SCRIPTS = flow/views.tcl flow/views_abstract.tcl flow/views_sdc.tcl flow/views_database.tcl
 export TYP_LIB_FILES = $(STDCELL_LIB_DIR)/sg13g2_stdcell_typ_1p20V_25C.lib $(ADDITIONAL_TYP_LIBS)
