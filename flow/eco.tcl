@@ -19,8 +19,19 @@ close $shift_file
 global_route -start_incremental
 unroute $shift_nets
 set held [hold_cells]
+
+# A net that the repair creates has no parasitics until it is routed, so its new buffer is sized for
+# no wire: a sg13g2_buf_1 from eco-14 drove 443 fF across the west macros once routed. The smallest
+# buffers and the delay cells are kept out of slew, capacitance and setup repair for that reason. The
+# test enable is constant in both modes, and the repair skips constant nets, so the case analysis is
+# lifted while slew and capacitance are repaired.
+set small_cells {sg13g2_buf_1 sg13g2_buf_2 sg13g2_dlygate*}
+set_dont_use $small_cells
+unset_case_analysis [get_ports {test_mode scan_en}]
 repair_design -slew_margin 30 -cap_margin 20
+set_case_analysis 0 [get_ports {test_mode scan_en}]
 repair_timing -setup -repair_tns 100
+unset_dont_use $small_cells
 repair_timing -hold -hold_margin 0.05
 set func_nets [place_changed_cells $held]
 unroute $func_nets
