@@ -3,9 +3,8 @@ Runs
 ====
 
 Each row is one run of the flow or of the sign-off checks. Records of the runs that decided something
-are beside this file. layout.png is the routed picture after ECO eco-13 on route-8 (written by
-flow/final.tcl) scaled to 640 pixels with
-ImageMagick (``convert final.png -resize 640x -colors 32 PNG8:layout.png``).
+are beside this file. layout.png is the routed picture of final-9, after the second ECO round eco-14
+(written by flow/final.tcl), scaled to 640 pixels with ImageMagick (``convert final.png -resize 640x -colors 32 PNG8:layout.png``).
 
 .. list-table::
    :header-rows: 1
@@ -790,3 +789,73 @@ ImageMagick (``convert final.png -resize 640x -colors 32 PNG8:layout.png``).
      -
      - insertion clk_core 3.20 ns (fails), clk_half 2.71, clk_qtr 2.90 ns; skew 0.49, 0.06, 0.22 ns (passes); crossing skew 0.46 ns
      - clock_tree_designed.rst
+   * - signoff-7
+     - final-9 (eco-14); checkout of commit 930249f, so the function checks ran on the RTL of commit 9ee9809
+     - the whole sign-off run, 6 jobs
+     - -0.037 ns (3 endpoints)
+     - -0.052 ns
+     - passes (func and shift, every corner)
+     -
+     - passes (main rules)
+     - SIGNOFF FAIL only on two pending rows with nothing failing under them (antenna, record; both removed); 23 checks pass, among them DRC, LVS, routing, parasitics, IR drop, gate-level simulation and equivalence; open: slack, electrical (29 slew, 3 capacitance pins), clocks (shift port skew 2.52 ns), mutants (25 of 30); 123 minutes; recorded in runs/signoff.csv
+     - signoff_whole.rst
+   * - own-8
+     - final-9 (eco-14); reset check on the RTL of commit 9ee9809
+     - scan shift, reset check, idle power
+     -
+     -
+     -
+     -
+     -
+     - scan shift passes (eight chains, 18,254 flops); reset check passes; idle power 4.13% (at most 8.64% with the workload's activity held), passes
+     - signoff_whole.rst
+   * - place-8
+     - commit 9ee9809 (flow of commit 930249f)
+     - synthesis (132,826 cells with ABC buffers) to placement, on a clean clone with an empty build folder
+     - +0.009 ns
+     -
+     - -0.023 ns (not repaired)
+     - not routed
+     - not routed
+     -
+     -
+   * - cts-16
+     - as place-8
+     - the hand-built tree; shift hold 421 buffers, func hold 252; 30 minutes
+     - +0.001 ns
+     -
+     - +0.031 ns
+     -
+     -
+     -
+     - clock_tree_designed.rst
+   * - grt-9
+     - as place-8
+     - global route with repair, 49 minutes
+     - +0.007 ns
+     -
+     - +0.043 ns
+     - 0
+     -
+     -
+     -
+   * - route-9
+     - as place-8
+     - detailed route, 76 minutes beside other runs
+     -
+     -
+     -
+     - 0
+     - 0 violations
+     - 50 antenna nets
+     -
+   * - ci-9
+     - commit 70d09a8, clean clone, empty HOME
+     - ``.ci/run``
+     -
+     -
+     -
+     -
+     -
+     - CI_RESULT
+     -

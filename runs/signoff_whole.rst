@@ -114,3 +114,77 @@ little about the chip's grid.
    * - mutants
      - 26 of 30 with clock_reset kept out
      - 25 of 30 with clock_reset in the draw
+
+signoff-7 on final-9
+====================
+
+signoff-7 was the whole run on final-9, the final database after the ECO's second round (eco-14 on
+eco-13), from a checkout of commit 930249f with 6 jobs, beside the flow of place-8 onwards. It took
+123 minutes and wrote runs/signoff.csv with ``--record``. Its function checks ran on the RTL of
+commit 9ee9809, whose only change holds the divider's two clock registers out of reset in test_mode.
+The layout's netlist comes from the RTL before it, and equivalence, compared in func, passes.
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 5557 s
+   PASS  lvs          12 of 12 items passed, 6242 s
+   PASS  routing      6 of 6 items passed, 7380 s
+   PASS  ir           2 of 2 items passed, 7190 s
+   OPEN  slack        41 of 42 items passed, 3174 s
+           fail setup/func/slow_1p08V_125C: -0.036764 ns (at least 0), u_spill_convolver/u_correction/tap_select[0]$_DFFE_PN0P_/Q
+           to u_spill_convolver/u_correction/queue[14]$_DFFE_PN0P_/D; 3 of 37941 endpoints miss, by 0.05243 ns in all
+   OPEN  electrical   11 of 19 items passed, 3160 s
+           fail slew/func/slow_1p08V_125C: 29 pins over; worst test_enable_3_426462/A 2.987 ns (at most 2.507)
+           fail capacitance/func/slow_1p08V_125C: 3 pins over; worst fanout33353/X 443.5 fF (at most 300)
+   OPEN  clocks       20 of 22 items passed, 5482 s
+           fail port_skew/shift/slow_1p08V_125C/clk_core: 2.5174 ns (at most 1.2), u_clock_reset/half_clock$_DFF_PN1_/CLK at 0.2462
+   OPEN  mutants      1 of 2 items passed, 6269 s
+   SIGNOFF FAIL tetbury_ce (not signed off): 23 passed; failed: antenna, record; open: mutants, slack,
+   clocks, electrical; not applicable: lock, frozen, rebuilt, levels, faults
+
+The two failures are pending rows with nothing failing under them: no antenna net is left, and the
+record was written by this run. Both rows are removed, so the same run would now end open. The lock
+check was not applicable because the checkout had no locked limits beside it; the project's own copy
+of the limits was used.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - signoff-5 (eco-12, 340 open nets)
+     - signoff-7 (eco-14)
+   * - slack
+     - setup -0.151 ns; hold -0.025 ns
+     - setup -0.037 ns (3 endpoints); hold passes
+   * - electrical
+     - 37 slew, 7 capacitance pins
+     - 29 slew, 3 capacitance pins
+   * - antenna
+     - 5 nets
+     - passes
+   * - routing, LVS, parasitics
+     - fail on 340 opens
+     - pass
+   * - clocks
+     - clock slew 188 ps; shift port skew 2.20 ns
+     - clock slew passes; shift port skew 2.52 ns
+   * - IR drop
+     - 0.050% VDD, 0.036% VSS
+     - 0.05% VDD (0.58 mV), 0.04% VSS (0.47 mV)
+   * - power, workload
+     - 99.7 mW
+     - 102.3 mW
+
+The 29 slew pins are on two nets and their branches. The worst is the test enable's root, an
+sg13g2_or2_1 driving 473 fF to the four top buffers of its tree and four antenna diodes, 2.99 ns.
+That net is constant in func and in shift, and the ECO's repair skips constant nets. The other is a
+net of the memory steering that the second round split for fanout behind an sg13g2_buf_1, which it
+sized before the net had a wire: routed, the net spans about 2 mm down the west macros and loads the
+buffer with 443 fF. A trial repair on eco-14 with the case analysis lifted and with sg13g2_buf_1,
+sg13g2_buf_2 and the delay cells kept out sized the gate to sg13g2_or2_2 and the buffers to
+sg13g2_buf_4 and sg13g2_buf_8. Without the delay cells kept out it picked sg13g2_dlygate4sd3_1 for
+fanout buffers. The ECO stage now does both (commit 6457293). It has not run in that form.
+
+The own checks on final-9 passed: scan shift through the eight chains (18,254 flops), the reset check
+on the RTL of commit 9ee9809, and idle power at 4.13% of the workload (own-8). The clock report
+(own-7) fails on clk_core's insertion delay alone, 3.20 ns.
