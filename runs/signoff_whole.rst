@@ -175,12 +175,13 @@ of the limits was used.
      - 99.7 mW
      - 102.3 mW
 
-The 29 slew pins are on two nets and their branches. The worst is the test enable's root, an
-sg13g2_or2_1 driving 473 fF to the four top buffers of its tree and four antenna diodes, 2.99 ns.
-That net is constant in func and in shift, and the ECO's repair skips constant nets. The other is a
-net of the memory steering that the second round split for fanout behind an sg13g2_buf_1, which it
-sized before the net had a wire: routed, the net spans about 2 mm down the west macros and loads the
-buffer with 443 fF. A trial repair on eco-14 with the case analysis lifted and with sg13g2_buf_1,
+The 29 slew pins lie on five nets. The worst is the test enable's root, an sg13g2_or2_1 driving
+473 fF to the four top buffers of its tree and four antenna diodes, 2.99 ns. That net is constant in
+func and in shift, and the ECO's repair skips constant nets. Two are nets of the memory steering that
+the second round split for fanout behind an sg13g2_buf_1 each (fanout33353 and fanout33355), sized
+before the nets had wires: routed, the first spans about 2 mm down the west macros and loads its
+buffer with 443 fF. The last two are a steering net at 2.58 ns and one data pin of u_fb2 at 0.66 ns
+against the macro's 0.60 ns. A trial repair on eco-14 with the case analysis lifted and with sg13g2_buf_1,
 sg13g2_buf_2 and the delay cells kept out sized the gate to sg13g2_or2_2 and the buffers to
 sg13g2_buf_4 and sg13g2_buf_8. Without the delay cells kept out it picked sg13g2_dlygate4sd3_1 for
 fanout buffers. The ECO stage now does both (commit 6457293). It has not run in that form.
