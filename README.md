@@ -120,8 +120,8 @@ off.
 |---|---|
 | `make ci` | the test command: the lock, design, bench, coverage and mutation checks of `signoff`, the model's self-check, the flow through placement, `signoff run --early` on the placed database and the floorplan and chain check |
 | `make synth`, `floorplan`, `scan`, `pdn`, `place`, `cts`, `grt`, `route`, `final`, `gds` | the flow up to each stage; a stage is redone only when the content of its inputs changes |
-| `make eco` | the ECO stage on the routed database, from which `final` takes its views |
-| `make views` | the views for chip integration (GDS, abstract, netlists, Liberty and parasitics at three corners, constraints of both modes) in `build/tetbury_ce/views`, from the final database and GDS |
+| `make eco`, `make eco2` | the ECO stage's two rounds on the routed database; `final` takes its views from the second |
+| `make views` | the views for chip integration (GDS, abstract, netlists, Liberty, parasitics and the clocks' mean arrivals at three corners, constraints of both modes) in `build/tetbury_ce/views`, from the final database and GDS |
 | `make signoff` | every stage to GDS and the views, then the whole `signoff` run and the project's own checks, each run even when another fails |
 | `python3 model/generate_cases.py` | rewrites the test cases in `tests/cases/` |
 | `python3 model/check_model.py` | checks the model and that the committed cases are current |
