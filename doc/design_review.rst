@@ -74,7 +74,8 @@ are named by their plusargs.
      - the phase reaches the boundary as ``div_sync``; each divided port's edge is stated against
        clk_core and ``div_sync``.
      - interface specification, Clocks; the abstract read at chip level in a harness with the
-       neighbours' dividers (run views-1, on the placed database; not yet run on the final views)
+       neighbours' dividers, clocked at the block's mean arrivals from the latency view, every port
+       budget met at the slow and fast corners (run views-4, on the final views of final-8)
    * - R10
      - CONV and T_H share u_cir and u_ch.
      - minor
