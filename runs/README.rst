@@ -859,3 +859,13 @@ are beside this file. layout.png is the routed picture of final-9, after the sec
      -
      - CI_RESULT
      -
+   * - eco-15
+     - route-9, ECO scripts of commit 930249f
+     - first ECO round: shift 369 cells (738 nets), functional 280 cells (649 nets), 1,386 nets routed again, antenna round (168 diodes); 87 minutes for the functional session. The second round was stopped at its start, since the stage's inputs changed afterwards (commit 6457293)
+     - -0.480 ns before repair
+     -
+     -
+     -
+     - 0 after the antenna round
+     - 5 antenna nets left for the second round; no net without a wire
+     - eco_incremental.rst
