@@ -29,8 +29,9 @@ reset check, ran on the RTL of commit 9ee9809, while final-9's netlist comes fro
 compares the two in func, where it passes.
 
 The RTL change of commit 9ee9809 (the divider's reset held inactive in test_mode) and the ECO change
-of commit 6457293 came later. The flow from synthesis on that RTL (place-8, cts-16, grt-9, route-9)
-reached the ECO stage; no sign-off run judges it yet. runs/README.rst lists every run.
+of commit 6457293 came later. The flow from synthesis on that RTL (place-8, cts-16, grt-9, route-9
+and the ECO's first round eco-15) was stopped at the second round, because the ECO stage changed
+afterwards; no sign-off run judges it yet. runs/README.rst lists every run.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
@@ -102,7 +103,7 @@ Open, each with its figure in signoff/pending:
   RTL before commit 9ee9809. In test_mode every register took its reset from the port, so every
   register was a port register in shift, and the divider must be clocked about 2 ns ahead of the core
   tree for the divided trees to land. The RTL now holds those registers' reset inactive in
-  test_mode; the bench passes on it, and the flow on it has reached the ECO stage.
+  test_mode; the bench passes on it, and the flow on it has been through the ECO's first round.
 * The whole-design mutant draw at 25 of 30: the five survivors break rules that the specification
   now states, but the sign-off's design check refuses a bench that reaches inside the design, and the
   ports can't show them (runs/mutants.rst).
