@@ -28,10 +28,9 @@ reset check, ran on the RTL of commit 9ee9809, while final-9's netlist comes fro
 73a9738. The change holds two registers' reset inactive in test_mode alone, and the equivalence check
 compares the two in func, where it passes.
 
-The RTL change of commit 9ee9809 (the divider's reset held inactive in test_mode) and the ECO change
-of commit 6457293 came later. The flow from synthesis on that RTL (place-8, cts-16, grt-9, route-9
-and the ECO's first round eco-15) was stopped at the second round, because the ECO stage changed
-afterwards; no sign-off run judges it yet. runs/README.rst lists every run.
+The ECO change of commit 6457293 came after signoff-7. The flow from synthesis on the RTL of commit
+9ee9809 (place-8, cts-16, grt-9, route-9 and the ECO's first round eco-15) was stopped at the second
+round, because the ECO stage changed afterwards, so no sign-off run judges a layout of that RTL yet. runs/README.rst lists every run.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
