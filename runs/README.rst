@@ -857,7 +857,7 @@ are beside this file. layout.png is the routed picture of final-9, after the sec
      -
      -
      -
-     - CI_RESULT
+     - passes (rc 0) in 36 minutes: lock not applicable outside the project folder, design, bench, coverage, the model check, placement, early sign-off and the floorplan and chain check; mutants open on their pending row
      -
    * - eco-15
      - route-9, ECO scripts of commit 930249f
