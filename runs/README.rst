@@ -770,7 +770,7 @@ are beside this file. layout.png is the routed picture of final-9, after the sec
      - passes, every harness slack positive; fails on the old middle-of-tree latency
      - views_readback.rst
    * - eco-14
-     - eco-13, ECO scripts of commit 930249f, by hand, 4 threads
+     - eco-13, ECO scripts of commit 930249f, run outside make, 4 threads
      - second ECO round: shift 68 hold buffers, functional 49 cells (32 buffers), 220 nets routed again, antenna round (16 diodes); final-9 and GDS
      - -0.037 ns (final stage)
      -

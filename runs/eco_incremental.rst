@@ -169,7 +169,7 @@ models), so its new buffers are sized for no wire at all. Routed, fanout33225 (s
 
 The stage therefore runs twice. The second round (eco2) takes the first round's database and repeats
 extraction, shift's hold, the functional repair, routing of the changed nets and the antenna round,
-now on the wires that the first round routed. eco-14 ran that round by hand on eco-13 (the scripts of
+now on the wires that the first round routed. eco-14 ran that round outside make on eco-13 (the scripts of
 commit 930249f, 4 threads, beside the flow of place-8 onwards and the views' check), and final-9 and
 its GDS followed:
 
