@@ -13,7 +13,7 @@ ORFS = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk PROJECT=$(
 	NUM_CORES=$(THREADS) WORK_HOME=$(abspath $(BUILD))/orfs RESULTS_DIR=$(abspath $(BUILD))/synth \
 	LOG_DIR=$(abspath $(BUILD))/synth/logs REPORTS_DIR=$(abspath $(BUILD))/synth/reports OBJECTS_DIR=$(abspath $(BUILD))/synth/objects
 
-.PHONY: synth floorplan scan pdn place cts grt route eco eco2 final gds views signoff ci ci-function ci-layout clean FORCE
+.PHONY: synth floorplan scan pdn place cts grt route eco eco2 final gds views signoff signoff-command release ci ci-function ci-layout clean FORCE
 .DELETE_ON_ERROR:
 
 synth: $(BUILD)/synth/1_synth.odb
@@ -151,21 +151,45 @@ $(VIEWS)/views.done: $(BUILD)/final/final.odb $(BUILD)/final/final.gds $(VIEWS_S
 clean:
 	rm -rf $(BUILD)
 
-# The whole sign-off: every stage to GDS, the command, and the project's own scripts. Every part runs
-# even when an earlier one fails.
+# The whole sign-off: every stage to GDS and the views, then the command and the project's own checks
+# side by side. make -k runs every part even when another fails, and the target fails when any part
+# fails.
 OWN = build/own
+SIGNOFF_JOBS ?= 6
+OWN_CHECKS = own-scan own-reset own-idle own-clocks own-floorplan own-views
+.PHONY: $(OWN_CHECKS)
 signoff: gds views
+	$(MAKE) -k -j 7 --output-sync=target signoff-command $(OWN_CHECKS)
+
+signoff-command:
+	$(SIGNOFF) -j $(SIGNOFF_JOBS) --out build/signoff/tetbury_ce
+
+own-scan:
 	mkdir -p $(OWN)
-	status=0; \
-	$(SIGNOFF) --out build/signoff/tetbury_ce || status=1; \
-	python3 scripts/scan_shift.py $(BUILD)/final/final.v $(OWN)/scan_shift || status=1; \
-	python3 scripts/reset_check.py $(OWN)/reset_check || status=1; \
+	python3 scripts/scan_shift.py $(BUILD)/final/final.v $(OWN)/scan_shift
+
+own-reset:
+	mkdir -p $(OWN)
+	python3 scripts/reset_check.py $(OWN)/reset_check
+
+own-idle:
+	mkdir -p $(OWN)
 	python3 scripts/idle_power.py --netlist $(BUILD)/final/final.v --spef $(BUILD)/final/final_slow.spef \
-		--build $(OWN)/idle_power || status=1; \
-	BUILD=$(BUILD) $(OPENROAD) scripts/clock_report.tcl || status=1; \
-	BUILD=$(BUILD) $(OPENROAD) scripts/check_floorplan.tcl || status=1; \
-	$(PYTHON_EXE) scripts/views_check.py $(BUILD) $(OWN)/views_check || status=1; \
-	exit $$status
+		--build $(OWN)/idle_power
+
+own-clocks:
+	BUILD=$(BUILD) $(OPENROAD) scripts/clock_report.tcl
+
+own-floorplan:
+	BUILD=$(BUILD) $(OPENROAD) scripts/check_floorplan.tcl
+
+own-views:
+	mkdir -p $(OWN)
+	$(PYTHON_EXE) scripts/views_check.py $(BUILD) $(OWN)/views_check
+
+# The release bars on the same build: nothing may be open.
+release: gds views
+	$(SIGNOFF) --release -j $(SIGNOFF_JOBS) --out build/signoff/release
 
 # the test command: function checks and the model beside the flow through placement and its early checks
 SIGNOFF = signoff run signoff/tetbury_ce.toml
