@@ -3,7 +3,7 @@ Runs
 ====
 
 Each row is one run of the flow or of the sign-off checks. Records of the runs that decided something
-are beside this file. layout.png is the routed picture of final-9, after the second ECO round eco-14
+are beside this file. layout.png is the routed picture of final-11, after the second ECO round eco-17 on the RTL of commit 9ee9809
 (written by flow/final.tcl), scaled to 640 pixels with ImageMagick (``convert final.png -resize 640x -colors 32 PNG8:layout.png``).
 
 .. list-table::
@@ -869,3 +869,53 @@ are beside this file. layout.png is the routed picture of final-9, after the sec
      - 0 after the antenna round
      - 5 antenna nets left for the second round; no net without a wire
      - eco_incremental.rst
+   * - eco-16
+     - route-9, flow of commit 3b0add7 (ECO scripts of commit 6457293), 8 threads
+     - first ECO round: shift 369 cells (738 nets) for 373 hold endpoints; functional repair of 180 slew, 29 fanout and 90 capacitance violations (45 resized, 224 buffers) and of setup (-0.480 ns before, 21 resized, 17 pin swaps), 291 cells and 668 nets; 1,405 nets routed again, 162 diodes; 106 minutes for the functional session
+     - -0.315 ns (extracted after the round)
+     -
+     - +0.051 ns (extracted after the round)
+     -
+     - 0
+     - 4 antenna nets left for the second round
+     - eco_incremental.rst
+   * - final-10, signoff-8
+     - eco-16, in a scratch folder, 4 threads
+     - final stage and GDS on the first round alone, then a whole sign-off run (-j 6, beside eco-17) to see the new RTL's layout early
+     - -0.315 ns
+     - -0.55 ns
+     - -0.160 ns (shift, at u_cir's A_DIN[9])
+     -
+     - DRC passes
+     - FAIL: antenna (4 nets), electrical and record rows stale; open: setup, hold, shift port skew 2.63 ns, mutants 25 of 30; LVS, routing, IR, power and the function checks pass
+     - eco_incremental.rst
+   * - eco-17
+     - eco-16, as eco-16
+     - second ECO round: shift 25 hold buffers (50 nets); functional 8 slew and 14 capacitance violations (26 buffers in 34 nets), setup 6 endpoints repaired to +0.003 ns on the estimate; 8 antenna nets, 15 diodes, 0 left in OpenROAD's check; 103 minutes for the functional session
+     - -0.237 ns (final-11)
+     -
+     - +0.050 ns (final-11)
+     -
+     - 0
+     -
+     - eco_incremental.rst
+   * - final-11, signoff-9
+     - eco-17 (make gds, flow of commit 3b0add7)
+     - final stage and GDS, then the sign-off command (``make signoff-command``, -j 10, 93 minutes) beside views-5 and own-9
+     - -0.237 ns, 5 endpoints
+     - -0.36 ns
+     - passes at every corner in both modes
+     -
+     - DRC passes
+     - FAIL: antenna (2 nets), and the electrical and record rows are stale (electrical passes, so its pending row is removed; the record holds signoff-7's setup); open: setup, shift port skew 2.63 ns, mutants 25 of 30; DRC, LVS, routing, IR drop (0.045% VDD, 0.062% VSS), power 102.8 mW, hold, electrical (its pending row now has nothing under it and is removed); antenna FAIL, 2 nets; open: setup, shift port skew 2.63 ns, mutants 25 of 30; bench, coverage, gatesim, equiv, crossings, placement, grid, power, macros, parasitics, corners, sdc pass
+     - eco_incremental.rst
+   * - views-5, own-9
+     - final-11
+     - the views and their read-back; the own checks
+     -
+     -
+     -
+     -
+     -
+     - views check passes; scan shift passes (8 chains), reset check passes, idle power passes, floorplan check passes; clock report fails: clk_core insertion 3.425 ns and skew 0.734 ns (clk_half 2.844, clk_qtr 2.859 ns, crossing skew 0.390 ns pass)
+     - clock_tree_designed.rst

@@ -201,3 +201,38 @@ its GDS followed:
 
 The clock report on final-9 (own-7) reads as on final-8: clk_core insertion 3.20 ns, skew 0.49 ns,
 crossing skew 0.46 ns.
+
+eco-16 and eco-17: both rounds on the new RTL's layout
+======================================================
+
+``make gds`` ran both rounds on route-9 (the RTL of commit 9ee9809) with the stage of commit 6457293,
+which keeps sg13g2_buf_1, sg13g2_buf_2 and the delay cells out of the slew, capacitance and setup
+repair and lifts the case analysis for the slew and capacitance repair (8 threads).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - Shift session
+     - Functional repair
+     - Routing
+     - After the round
+   * - eco-16
+     - 373 hold endpoints (worst -0.250 ns), 369 cells, 738 nets, 506 s
+     - 180 slew, 29 fanout, 90 capacitance violations: 45 resized, 224 buffers in 245 nets; setup -0.480 ns at 18 endpoints, 21 resized, 17 pin swaps; 291 cells, 668 nets
+     - 1,405 nets; 88 antenna nets, 162 diodes; 106 minutes
+     - setup -0.315 ns, hold +0.051 ns (the second round's extraction); 4 antenna nets in signoff-8
+   * - eco-17
+     - 25 hold buffers, 50 nets, 359 s
+     - 8 slew, 14 capacitance violations: 26 buffers in 34 nets; setup at 6 endpoints to +0.003 ns on the estimate
+     - 8 antenna nets, 15 diodes, 0 in OpenROAD's check; 103 minutes
+     - setup -0.237 ns at 5 endpoints, hold passes (signoff-9); 2 antenna nets in signoff-9
+
+signoff-9 finds no slew or capacitance pin over its limit: keeping the smallest buffers out of the
+repair closed that class. Setup is worse than on the older RTL's layout. The worst path runs in the
+20-point kernel's lane 1 from out_copy_bank[20] through five fanout buffers and a chain of
+single-drive gates (an sg13g2_nand3_1 at 0.89 ns and an sg13g2_xnor2_1 at 1.12 ns), and its capture
+clock arrives 0.34 ns before its launch clock (2.65 against 2.99 ns). The repair read +0.003 ns
+there on its estimate, and the routed wires took it back, as in earlier rounds. The sign-off's
+antenna check finds 2 nets that OpenROAD's own check passed after the antenna round (ratios 390 and
+266 against 200). Neither was studied further in this pass.

@@ -9,7 +9,7 @@ hold two received frames, the transform workspace, the channel response, the dec
 impulse responses. The block is built flat: ORFS synthesis, then the project's own OpenROAD stages
 through scan stitching, clock trees, routing and GDS.
 
-![Routed layout of final-9, after the ECO's second round: the macro ring, with the logic and its wiring in the middle band](runs/layout.png)
+![Routed layout of final-11, after the ECO's second round on the RTL of commit 9ee9809: the macro ring, with the logic and its wiring in the middle band](runs/layout.png)
 
 ## Targets and results
 
@@ -31,6 +31,19 @@ compares the two in func, where it passes.
 The ECO change of commit 6457293 came after signoff-7. The flow from synthesis on the RTL of commit
 9ee9809 (place-8, cts-16, grt-9, route-9 and the ECO's first round eco-15) was stopped at the second
 round, because the ECO stage changed afterwards, so no sign-off run judges a layout of that RTL yet. runs/README.rst lists every run.
+
+**Latest pass.** The flow on the RTL of commit 9ee9809 (place-8 to route-9 from a clean clone of
+commit 930249f, then eco-16, eco-17, final-11 and its GDS with the flow of commit 3b0add7, the same
+stage inputs) was judged by the whole sign-off run signoff-9 (93 minutes, -j 10), with views-5 and
+own-9 beside it. signoff-9 reads FAIL: antenna (2 nets), and two stale rows (electrical, now passing,
+so its pending row is removed; the record, which still holds signoff-7's setup). Open: setup
+-0.237 ns at 5 endpoints in the 20-point kernel, shift port skew 2.63 ns at the divider's two clock
+registers, mutants 25 of 30. Passing: DRC, LVS, routing, hold at every corner in both modes, slew and
+capacitance, IR drop (0.045% VDD, 0.062% VSS), power 102.8 mW, the function checks, bench 48,650
+cycles. own-9: clk_core insertion 3.425 ns and skew 0.734 ns (fail), clk_half 2.844 and clk_qtr
+2.859 ns, crossing skew 0.390 ns; scan shift, reset, idle power, floorplan and views checks pass.
+The table below still gives the earlier pass (signoff-7 on final-9) where signoff-9 is not named;
+runs/README.rst has both.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
@@ -87,22 +100,19 @@ pass in signoff-7, and runs/signoff.csv holds its figures.
 
 Open, each with its figure in signoff/pending:
 
-* Setup, -0.037 ns at 3 endpoints in the spill convolver's correction queue (signoff-7), through
-  eight levels of fanout buffers and an sg13g2_nand3_1 driving 94 fF.
-* Slew and capacitance, 29 and 3 pins (signoff-7). The worst slew is on the test enable's root net,
-  which is constant in both modes, so that the ECO's repair skipped it. The capacitance misses are
-  buffers that the ECO's repair added and sized before their nets had wires. The ECO stage now lifts
-  the case analysis for that repair and keeps the smallest buffers and the delay cells out of it
-  (commit 6457293); a trial repair on eco-14 sized both cases up, and the stage has not run since.
-* clk_core's insertion delay, 3.20 ns against 3.0 ns: the transform engine's registers sit four
+* Setup, -0.237 ns at 5 endpoints in the 20-point kernel (signoff-9 on the new RTL's layout; -0.037 ns
+  in signoff-7 on the older one).
+* Antennas, 2 nets in signoff-9 that OpenROAD's own check passed after the ECO's antenna round.
+* (Closed since signoff-7, listed here for the change.) Slew and capacitance pass in signoff-9: the ECO keeps the smallest buffers and the delay cells
+  out of its repair and lifts the case analysis for it (commit 6457293).
+* clk_core's insertion delay, 3.43 ns against 3.0 ns, and skew 0.73 ns against 0.5 ns (own-9 on the new
+  RTL's layout; 3.20 and 0.49 ns in own-7 on the older one): the transform engine's registers sit four
   buffer levels below a gate three repeaters from the pin, and the library's fanout limit of eight
   sets that depth. The third attempt at the tree brought the skew within clk_core from 0.80 to
   0.49 ns on the routed database, within its limit (runs/clock_tree_designed.rst).
-* Port skew in shift at the divider's two clock registers (2.52 ns against 1.2 ns, signoff-7), on the
-  RTL before commit 9ee9809. In test_mode every register took its reset from the port, so every
-  register was a port register in shift, and the divider must be clocked about 2 ns ahead of the core
-  tree for the divided trees to land. The RTL now holds those registers' reset inactive in
-  test_mode; the bench passes on it, and the flow on it has been through the ECO's first round.
+* Port skew in shift at the divider's two clock registers, 2.63 ns against 1.2 ns (signoff-9), also on the
+  RTL of commit 9ee9809: shift leaves scan_en free, and it reaches every scan flop's SCE pin, so those two
+  registers stay port registers. Keeping them out of the scan chains is the next attempt.
 * The whole-design mutant draw at 25 of 30: the five survivors break rules that the specification
   now states, but the sign-off's design check refuses a bench that reaches inside the design, and the
   ports can't show them (runs/mutants.rst).
@@ -122,7 +132,8 @@ off.
 | `make synth`, `floorplan`, `scan`, `pdn`, `place`, `cts`, `grt`, `route`, `final`, `gds` | the flow up to each stage; a stage is redone only when the content of its inputs changes |
 | `make eco`, `make eco2` | the ECO stage's two rounds on the routed database; `final` takes its views from the second |
 | `make views` | the views for chip integration (GDS, abstract, netlists, Liberty, parasitics and the clocks' mean arrivals at three corners, constraints of both modes) in `build/tetbury_ce/views`, from the final database and GDS |
-| `make signoff` | every stage to GDS and the views, then the whole `signoff` run and the project's own checks, each run even when another fails |
+| `make signoff` | every stage to GDS and the views, then the whole `signoff` run and the project's own checks side by side, each run even when another fails (`SIGNOFF_JOBS` sets the command's parallel checks, 6 by default) |
+| `make release` | every stage to GDS and the views, then `signoff run --release`, whose bars leave nothing open |
 | `python3 model/generate_cases.py` | rewrites the test cases in `tests/cases/` |
 | `python3 model/check_model.py` | checks the model and that the committed cases are current |
 | `openroad -no_init -no_splash -exit scripts/power_sources.tcl` | rewrites the IR drop's feed points at the end of `signoff/tetbury_ce.toml`, where the chip's straps cross the TopMetal1 stripes of `pdn.odb`; rerun it after a change to the grid or the outline |
