@@ -30,7 +30,7 @@ compares the two in func, where it passes.
 
 The ECO change of commit 6457293 came after signoff-7. The flow from synthesis on the RTL of commit
 9ee9809 (place-8, cts-16, grt-9, route-9 and the ECO's first round eco-15) was stopped at the second
-round, because the ECO stage changed afterwards, so no sign-off run judges a layout of that RTL yet. runs/README.rst lists every run.
+round, because the ECO stage changed afterwards; the latest pass below reran both rounds. runs/README.rst lists every run.
 
 **Latest pass.** The flow on the RTL of commit 9ee9809 (place-8 to route-9 from a clean clone of
 commit 930249f, then eco-16, eco-17, final-11 and its GDS with the flow of commit 3b0add7, the same
@@ -95,8 +95,9 @@ repair at global route, antenna diodes at the macros, routing and fill, and an i
 in two rounds on the routed database that keeps every untouched wire; the hand-off views (`make
 views`) with the clocks' mean arrivals for the chip's tree, and their read-back check; `make
 signoff`; the project's own checks; and `make ci`, which runs the function checks beside the flow
-through placement. DRC, LVS, routing, antennas, parasitics, hold, IR drop and the function checks
-pass in signoff-7, and runs/signoff.csv holds its figures.
+through placement. DRC, LVS, routing, parasitics, hold, slew and capacitance, IR drop and the
+function checks pass in signoff-9; runs/signoff.csv still holds signoff-7's figures, so the record
+check fails on setup.
 
 Open, each with its figure in signoff/pending:
 
