@@ -680,7 +680,13 @@ points of the drop analysis. The die's height of 2,453.22 um holds 16 straps of 
 Scan
 ====
 
-Every flop becomes sg13g2_sdfrbpq_1 after synthesis. There are eight chains: six on clk_core, one on
+Every flop but the divider's two clock flops becomes sg13g2_sdfrbpq_1 after synthesis. The divider's
+clock flops generate clk_half and clk_qtr at the bypass multiplexers' A0 inputs, which test_mode
+switches to clk_core; in test mode their outputs reach no register, and their reset is held inactive,
+so they are not scanned. As scan flops their SCE pins would take ``scan_en``, a port, on the early tap
+about 2 ns ahead of every other register that takes a port in shift, against the 1.2 ns port skew
+limit. The architecture document's rule that each flop is a scan flop is kept for every flop that
+holds state. There are eight chains: six on clk_core, one on
 the clk_half and clk_qtr registers, and one on clk_sys, stitched by placement. A chain that passes
 from one clock tree to another gets a lockup latch (sg13g2_dllrq_1). No chain ends on a
 synchronizer's first stage. In shift, ``test_mode`` selects clk_core at both bypass multiplexers, the

@@ -5,7 +5,7 @@ proc domain_pins {} {
     set pins [dict create clk_core {} clk_half {} clk_qtr {} clk_sys {}]
     foreach pin [get_pins */CLK] {
         set iterm [sta::sta_to_db_pin $pin]
-        if {[[[$iterm getInst] getMaster] getName] ne "sg13g2_sdfrbpq_1"} {
+        if {![regexp {^sg13g2_s?dfrbpq_1$} [[[$iterm getInst] getMaster] getName]]} {
             continue
         }
         dict lappend pins [dict get $roots [clock_root [$iterm getNet]]] $pin

@@ -33,7 +33,7 @@ foreach iterm [$port_net getITerms] {
 set divider_pins {}
 foreach mux {u_clock_reset/u_half_mux u_clock_reset/u_qtr_mux} {
     set flop [[[[$block findInst $mux] findITerm A0] getNet] getFirstOutput]
-    while {[[[$flop getInst] getMaster] getName] ne "sg13g2_sdfrbpq_1"} {
+    while {![regexp {^sg13g2_s?dfrbpq_1$} [[[$flop getInst] getMaster] getName]]} {
         set flop [[[[$flop getInst] findITerm A] getNet] getFirstOutput]
     }
     lappend divider_pins [[$flop getInst] findITerm CLK]

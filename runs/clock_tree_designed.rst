@@ -409,3 +409,41 @@ the estimate at the tree stage foretold: this is the third attempt, each with it
 the depth that the fanout limit sets is what limits it. Meeting 3.0 ns would need fewer levels below
 the engine's gate, which the library's fanout limit of eight does not allow, or the clock pin and hub
 nearer the engine, which the frozen floorplan and the interface fix.
+
+Port skew in shift: the divider's clock flops off the chains (fourth attempt)
+-----------------------------------------------------------------------------
+
+signoff-8 and signoff-9, on the RTL of commit 9ee9809, still fail the port skew in shift at the same
+two registers, 2.63 ns against 1.2 ns:
+
+::
+
+   clocks  port skew, shift, slow: u_clock_reset/half_clock and qtr_clock at 0.24 ns against a mean of 2.87 ns
+
+Holding their reset inactive in ``test_mode`` took them off the reset ports' paths, but the shift
+mode leaves ``scan_en`` free, and as scan flops their SCE pins take it; so they stay port registers.
+They are the only registers on the early tap, and the tap must stay about 2 ns ahead of the core tree
+for the divided trees to land (see above).
+
+The fix: the divider's two clock flops are not scanned. Each generates a divided clock at a bypass
+multiplexer's A0 input, which ``test_mode`` switches to clk_core, so in test mode their outputs reach
+no register and they need no controllability or observability through a chain; clock-generating
+flops are commonly left off scan chains for this reason. flow/scan.tcl finds them by query (the flop
+behind A0 of each multiplexer that ``test_mode`` selects with clk_core on A1) and leaves them as
+sg13g2_dfrbpq_1. The clock-tree stage accepts either flop cell where it looks for them. The two own
+checks that judged "every flop a scan flop" now accept a non-scan flop only where it is such a
+divider clock flop, and name it:
+
+- scripts/check_floorplan.tcl on place-9: ``ok scan_flops 18254 flops, 2 divider clock flops off
+  the chains``, ``ok chained_flops 18252 of 18252 scan flops on the chains``. On a copy of place-9
+  with u_half_mux's S pin moved to ``scan_en`` it fails: ``FAIL scan_flops ... 1 others not
+  sg13g2_sdfrbpq_1 {u_clock_reset/half_clock$_DFF_PN1_}``.
+- scripts/scan_shift.py on place-9's netlist passes (eight chains, 88 s) and names the two flops;
+  on the same netlist with u_half_mux's S pin on ``scan_en`` it fails: ``error 1 flops are not scan
+  flops (u_clock_reset/half_clock$_DFF_PN1_)``.
+
+The chains hold 18,252 flops instead of 18,254 (chain 6 and the clk_core chains are as before in
+count: 2,940 each for chains 0 to 5, 562 for chain 6, 50 for chain 7).
+
+Not yet measured: the port skew itself needs the routed, extracted database and a whole sign-off run,
+which this pass has not reached; the pending row stays open until then.

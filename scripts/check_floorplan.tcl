@@ -20,6 +20,50 @@ proc scan_output {net} {
     return 0
 }
 
+# the net that drives a net through buffers and inverters
+proc buffered_from {net} {
+    while {1} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![regexp {^sg13g2_(buf|inv)_} [[[$driver getInst] getMaster] getName]]} {
+            return $net
+        }
+        set net [[[$driver getInst] findITerm A] getNet]
+    }
+}
+
+# whether a flop's output, through buffers and inverters, reaches only the data input A0 of multiplexers
+# that test_mode selects and whose other input A1 is clk_core: a divider flop that the scan bypass skips
+proc bypassed_clock_flop {inst block} {
+    set test_mode [[$block findBTerm test_mode] getNet]
+    set clock_port [[$block findBTerm clk_core] getNet]
+    set nets [list [[$inst findITerm Q] getNet]]
+    set muxes 0
+    while {[llength $nets] > 0} {
+        set nets [lassign $nets net]
+        if {[llength [$net getBTerms]] > 0} {
+            return 0
+        }
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                continue
+            }
+            set load [$iterm getInst]
+            set master [[$load getMaster] getName]
+            set pin [[$iterm getMTerm] getName]
+            if {[regexp {^sg13g2_(buf|inv)_} $master]} {
+                lappend nets [[$load findITerm [expr {[string match *inv* $master] ? "Y" : "X"}]] getNet]
+            } elseif {[string match sg13g2_mux2_* $master] && $pin eq "A0"
+                      && [buffered_from [[$load findITerm S] getNet]] eq $test_mode
+                      && [buffered_from [[$load findITerm A1] getNet]] eq $clock_port} {
+                incr muxes
+            } else {
+                return 0
+            }
+        }
+    }
+    return [expr {$muxes > 0}]
+}
+
 # whether a net leads on to a scan input, a lockup latch or a further buffer or inverter of the chain
 proc chain_continues {net} {
     foreach iterm [$net getITerms] {
@@ -240,19 +284,27 @@ if {[catch {
     check supply_pins [expr {[llength $supply_pins] > 0 && [lsort -unique $supply_pins] eq "TopMetal1"}] \
         "[llength $supply_pins] supply pins on [lsort -unique $supply_pins]"
 
-    # scan flops
+    # scan flops: every flop but the divider's clock flops, whose outputs reach only the data input A0
+    # of a bypass multiplexer that test_mode switches to clk_core
     set flops [all_registers -edge_triggered -cells]
     set other {}
+    set clock_flops {}
     set flops [lsearch -all -inline -not [lmap flop $flops {
         expr {[[[sta::sta_to_db_inst $flop] getMaster] isBlock] ? "" : $flop}
     }] ""]
+    set scan_flops {}
     foreach flop $flops {
-        if {[get_property $flop ref_name] ne "sg13g2_sdfrbpq_1"} {
+        if {[get_property $flop ref_name] eq "sg13g2_sdfrbpq_1"} {
+            lappend scan_flops $flop
+        } elseif {[bypassed_clock_flop [sta::sta_to_db_inst $flop] $block]} {
+            lappend clock_flops [get_full_name $flop]
+        } else {
             lappend other [get_full_name $flop]
         }
     }
-    check scan_flops [expr {[llength $flops] > 0 && [llength $other] == 0}] \
-        "[llength $flops] flops, [llength $other] not sg13g2_sdfrbpq_1 [lrange $other 0 4]"
+    check scan_flops [expr {[llength $scan_flops] > 0 && [llength $other] == 0}] \
+        "[llength $flops] flops, [llength $clock_flops] divider clock flops off the chains\
+        [lsort $clock_flops], [llength $other] others not sg13g2_sdfrbpq_1 [lrange $other 0 4]"
 
     # chains, traced from each scan input through buffers, inverters and lockup latches
     set chained 0
@@ -294,7 +346,8 @@ if {[catch {
         check chain [expr {$ended eq "scan_out\[$index\]" && $length > 0 && ![string match *meta* $last]}] \
             "scan_in\[$index\] to $ended through $length flops and $latches lockup latches, last $last"
     }
-    check chained_flops [expr {$chained == [llength $flops]}] "$chained of [llength $flops] flops on the chains"
+    check chained_flops [expr {$chained == [llength $scan_flops]}] \
+        "$chained of [llength $scan_flops] scan flops on the chains"
 } message]} {
     check readable 0 $message
 }

@@ -503,6 +503,63 @@ def clock_root(design, net, memo):
     return root
 
 
+def port_through_buffers(design, net):
+    """The port that drives a net through buffers and inverters, or None."""
+    for _ in range(1000):
+        driver = design.source(net)
+        if driver[0] == "port":
+            return display(net)
+        if driver[0] == "assign":
+            net = driver[1]
+            continue
+        if driver[0] != "cell":
+            return None
+        cell = design.netlist.instances[driver[1]][0]
+        if not (BUFFER_CELL.match(cell) or INVERTER_CELL.match(cell)):
+            return None
+        net = design.pin_net(driver[1], "A")
+    return None
+
+
+def bypassed_clock_flops(design):
+    """Flops whose outputs reach, through buffers and inverters, only the data input A0 of multiplexers
+    that the test_mode port selects and whose input A1 comes from the clk_core tree: the divider's clock
+    flops, which the scan bypass skips and which stay off the chains."""
+    loads = {}
+    for index, (cell, _, pins) in enumerate(design.netlist.instances):
+        directions = design.library.get(cell, {})
+        for pin, bits in pins.items():
+            if directions.get(pin) == "input":
+                for bit in bits:
+                    loads.setdefault(bit, []).append((index, pin))
+    outputs = {bit for _, (direction, bits) in design.netlist.ports.items() if direction == "output" for bit in bits}
+    memo = {}
+    found = []
+    for index, (cell, _, _) in enumerate(design.netlist.instances):
+        if not FLOP_CELL.match(cell) or design.is_scan_flop(cell):
+            continue
+        nets = [design.pin_net(index, "Q")]
+        muxes = 0
+        bypassed = True
+        while nets and bypassed:
+            net = nets.pop()
+            if net in outputs:
+                bypassed = False
+            for load, pin in loads.get(net, []):
+                load_cell = design.netlist.instances[load][0]
+                if BUFFER_CELL.match(load_cell) or INVERTER_CELL.match(load_cell):
+                    nets.append(design.pin_net(load, "X" if BUFFER_CELL.match(load_cell) else "Y"))
+                elif (MUX_CELL.match(load_cell) and pin == "A0"
+                      and port_through_buffers(design, design.pin_net(load, "S")) == "test_mode"
+                      and clock_root(design, design.pin_net(load, "A1"), memo) == "clk_core"):
+                    muxes += 1
+                else:
+                    bypassed = False
+        if bypassed and muxes:
+            found.append(index)
+    return found
+
+
 def cone(design):
     netlist = design.netlist
     keep = set()
@@ -841,8 +898,11 @@ def main():
             chains[chain] = {"flops": flops, "latches": latches, "parity": parity, "clock": clock}
 
         scan_flops = [index for index, (cell, _, _) in enumerate(netlist.instances) if design.is_scan_flop(cell)]
+        clock_flops = bypassed_clock_flops(design)
+        note(f"divider clock flops off the chains  {len(clock_flops)} "
+             f"({', '.join(sorted(design.instance_name(index) for index in clock_flops))})")
         other_flops = [index for index, (cell, _, _) in enumerate(netlist.instances)
-                       if FLOP_CELL.match(cell) and not design.is_scan_flop(cell)]
+                       if FLOP_CELL.match(cell) and not design.is_scan_flop(cell) and index not in clock_flops]
         unchained = [index for index in scan_flops if index not in owner]
         note(f"scan flops  {len(scan_flops)}, {len(scan_flops) - len(unchained)} on chains")
         if len(chains) == len(scan_ins) and unchained:

@@ -13,66 +13,46 @@ through scan stitching, clock trees, routing and GDS.
 
 ## Targets and results
 
-The flow was rerun from synthesis on the RTL of commit 73a9738 with the outline frozen and the clock
-tree built by hand. The figures below come from one pass of it, from the placed database of place-7:
+The figures below come from the latest pass of the flow, on the RTL of commit 9ee9809: place-8 to
+route-9 from a clean clone of commit 930249f, then the ECO's two rounds eco-16 and eco-17, final-11
+and its GDS with the flow of commit 3b0add7 (the same stage inputs). That pass was judged by the
+whole sign-off run signoff-9 (93 minutes, -j 10), the views' read-back views-5 and the own checks
+own-9. Where a row names an earlier run, signoff-9 and own-9 did not measure that figure;
+runs/README.rst lists every run.
 
-* the flow of commit bd1f99c (the clock-tree stage's third attempt and the incremental ECO stage)
-  from the clock tree to the first ECO round: cts-15, grt-8, route-8 and eco-13;
-* the ECO's second round on eco-13 (eco-14, the ECO scripts of commit 930249f), then final-9 and its
-  GDS;
-* the whole sign-off run on final-9 (signoff-7), the own checks on it (own-7 clock report, own-8
-  scan shift, reset and idle power), and the views from final-8 with their read-back (views-4).
-
-signoff-7 ran from a checkout of commit 930249f, so its bench, coverage and mutant checks, and own-8's
-reset check, ran on the RTL of commit 9ee9809, while final-9's netlist comes from the RTL of commit
-73a9738. The change holds two registers' reset inactive in test_mode alone, and the equivalence check
-compares the two in func, where it passes.
-
-The ECO change of commit 6457293 came after signoff-7. The flow from synthesis on the RTL of commit
-9ee9809 (place-8, cts-16, grt-9, route-9 and the ECO's first round eco-15) was stopped at the second
-round, because the ECO stage changed afterwards; the latest pass below reran both rounds. runs/README.rst lists every run.
-
-**Latest pass.** The flow on the RTL of commit 9ee9809 (place-8 to route-9 from a clean clone of
-commit 930249f, then eco-16, eco-17, final-11 and its GDS with the flow of commit 3b0add7, the same
-stage inputs) was judged by the whole sign-off run signoff-9 (93 minutes, -j 10), with views-5 and
-own-9 beside it. signoff-9 reads FAIL: antenna (2 nets), and two stale rows (electrical, now passing,
-so its pending row is removed; the record, which still holds signoff-7's setup). Open: setup
--0.237 ns at 5 endpoints in the 20-point kernel, shift port skew 2.63 ns at the divider's two clock
-registers, mutants 25 of 30. Passing: DRC, LVS, routing, hold at every corner in both modes, slew and
-capacitance, IR drop (0.045% VDD, 0.062% VSS), power 102.8 mW, the function checks, bench 48,650
-cycles. own-9: clk_core insertion 3.425 ns and skew 0.734 ns (fail), clk_half 2.844 and clk_qtr
-2.859 ns, crossing skew 0.390 ns; scan shift, reset, idle power, floorplan and views checks pass.
-The table below still gives the earlier pass (signoff-7 on final-9) where signoff-9 is not named;
-runs/README.rst has both.
+signoff-9 reads FAIL, on antenna (2 nets) and on two stale pending rows: electrical, which now passes
+and whose row is removed, and the record, since runs/signoff.csv still holds signoff-7's setup
+figure. Open besides: setup, shift port skew and mutants.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Frame with one refinement, sample 254 of the next header to the last soft symbol | at most 52,000 core cycles | 48,650 | signoff-7 |
-| Bit-exact output against the reference model | every soft symbol and channel state | every bench run and case passes | signoff-7 |
-| Gate-level simulation, zero delay | every run on both netlists | 24 of 24 | signoff-7 |
-| Coverage of the RTL | 90% of lines and branches | 95.5% of lines, 90.4% of branches | signoff-7 |
-| Mutants caught | 85% of 30, 70% of 20 | 25 of 30; control logic 14 of 20, passes | signoff-7 |
-| Setup, extracted | 0 ns or more | -0.037 ns at the slow corner, 3 endpoints (TNS -0.05 ns), in the spill convolver's correction queue | signoff-7 |
-| Hold, extracted | 0 ns or more | passes at every corner in both modes | signoff-7 |
-| Slew, capacitance and fanout limits | none over | 29 pins over slew (worst 2.99 ns against 2.51 ns, on the constant test enable's root net), 3 over capacitance (worst 443 fF against 300 fF, at a buffer that the ECO added); fanout passes | signoff-7 |
-| Insertion delay, clk_core | at most 3.0 ns | 3.20 ns, at the u_cir macro's clock pin | own-7 |
-| Insertion delay, clk_half and clk_qtr, from the clk_core pin | at most 3.6 ns | 2.71 and 2.90 ns | own-7 |
-| Skew within clk_core, clk_half, clk_qtr | at most 0.5 ns | 0.49, 0.06, 0.22 ns | own-7 |
-| Skew between core and divided arrivals at the crossing register pairs | at most 0.6 ns | 0.46 ns | own-7 |
-| Clock slew, port skew | 150 ps at the typical corner; registers on port paths within 3% of the period of their mean (1.2 ns in shift) | slew passes; 2.52 ns in shift at the divider's two clock registers against 1.2 ns, on the RTL before commit 9ee9809 | signoff-7 |
-| Detailed routing, Metal2 to Metal5 | no violation, no open net | 0 violations (route-8, eco-13, eco-14); no open net, the routing check passes | route-8, eco-14, signoff-7 |
-| LVS | no mismatch | passes | signoff-7 |
-| Antennas | none | passes (3 nets after eco-13, 0 after eco-14's antenna round) | signoff-7 |
-| DRC | no marker | passes (main rules; the kit's extra rules left out as at a release) | signoff-7 |
-| Scan chains | eight, none ending on a synchronizer's first stage | eight, 18,254 flops, shift simulation passes on the final netlist | own-8 |
-| Control outputs known after reset, four-state simulation of the RTL | no X or Z | dmp_valid, dmp_first, reg_ack known, on the RTL of commit 9ee9809 | own-8 |
-| Utilization at the floorplan, aspect ratio | 52%, 1.4:1 | 51.96%, 1.399 | own-4, floorplan check |
+| Frame with one refinement, sample 254 of the next header to the last soft symbol | at most 52,000 core cycles | 48,650 | signoff-9 |
+| Bit-exact output against the reference model | every soft symbol and channel state | every bench run and case passes | signoff-9 |
+| Gate-level simulation, zero delay | every run on both netlists | 24 of 24 | signoff-9 |
+| Coverage of the RTL | 90% of lines and branches | 95.47% of lines, 90.39% of branches | signoff-9 |
+| Mutants caught | 85% of 30, 70% of 20 | 25 of 30; control logic 14 of 20, passes | signoff-9 |
+| Setup, extracted | 0 ns or more | -0.237 ns at the slow corner, 5 endpoints (TNS -0.36 ns), in the 20-point kernel's lane 1 | signoff-9 |
+| Hold, extracted | 0 ns or more | passes at every corner in both modes | signoff-9 |
+| Slew, capacitance and fanout limits | none over | passes | signoff-9 |
+| Insertion delay, clk_core | at most 3.0 ns | 3.425 ns, at the 27-point kernel's third-stage registers | own-9 |
+| Insertion delay, clk_half and clk_qtr, from the clk_core pin | at most 3.6 ns | 2.844 and 2.859 ns | own-9 |
+| Skew within clk_core | at most 0.5 ns | 0.734 ns | own-9 |
+| Skew within clk_half and clk_qtr | at most 0.5 ns | 0.06 and 0.22 ns | own-7 |
+| Skew between core and divided arrivals at the crossing register pairs | at most 0.6 ns | 0.390 ns | own-9 |
+| Clock slew, port skew | 150 ps at the typical corner; registers on port paths within 3% of the period of their mean (1.2 ns in shift) | slew passes; func passes; 2.63 ns in shift at the divider's two clock registers against 1.2 ns | signoff-9 |
+| Detailed routing, Metal2 to Metal5 | no violation, no open net | 0 violations; no open net, the routing check passes | signoff-9 |
+| LVS | no mismatch | passes | signoff-9 |
+| Antennas | none | 2 nets (389.95 on Metal4, 265.67 on Metal3, against 200), which OpenROAD's own check passed after the ECO's antenna round | signoff-9 |
+| DRC | no marker | passes (main rules; the kit's extra rules left out as at a release) | signoff-9 |
+| Scan chains | eight, none ending on a synchronizer's first stage | eight, shift simulation passes on the final netlist | own-9 |
+| Control outputs known after reset, four-state simulation of the RTL | no X or Z | dmp_valid, dmp_first, reg_ack known | own-9 |
+| Utilization at the floorplan, aspect ratio | 52%, 1.4:1 | 51.97%, 1.399 | own-9 |
 | Cells | setting 235,000 (twice the measured size); the size check allows 352,500 | 117,500 with buffers and ties aside, passes | signoff-7 |
-| Outline | frozen at the die of final-6, at most 8,370,000 um2 | 3,408.96 x 2,453.22 um (8,362,929 um2), passes | signoff-7 |
-| Idle power, standard cells, extracted | at most 15% of full load | 4.13%; at most 8.64% with the workload's propagated activity held still | own-8 |
-| Static IR drop | at most 3% per rail | 0.05% on VDD (0.58 mV), 0.04% on VSS (0.47 mV), fed only where the chip's TopMetal2 straps (150 um pitch) cross the TopMetal1 stripes | signoff-7 |
-| Power, workload run, all cells and macros | none stated | 102.3 mW | signoff-7 |
-| Hand-off views read back | every view | passes; the chip harness, clocked at the block's mean arrivals, meets every port budget at the slow and fast corners | views-4 |
+| Outline | frozen at the die of final-6, at most 8,370,000 um2 | 3,408.96 x 2,453.22 um (8,362,929 um2), passes | signoff-9 |
+| Idle power, standard cells, extracted | at most 15% of full load | passes (own-9); 4.13%, at most 8.64% with the workload's propagated activity held still (own-8, on final-9) | own-9, own-8 |
+| Static IR drop | at most 3% per rail | 0.045% on VDD (0.539 mV), 0.062% on VSS (0.749 mV), fed only where the chip's TopMetal2 straps (150 um pitch) cross the TopMetal1 stripes | signoff-9 |
+| Power, workload run, all cells and macros | none stated | 102.8 mW | signoff-9 |
+| Hand-off views read back | every view | passes; the chip harness, clocked at the block's mean arrivals, meets every port budget at the slow and fast corners | views-5 |
 
 ## Status
 
@@ -104,16 +84,16 @@ Open, each with its figure in signoff/pending:
 * Setup, -0.237 ns at 5 endpoints in the 20-point kernel (signoff-9 on the new RTL's layout; -0.037 ns
   in signoff-7 on the older one).
 * Antennas, 2 nets in signoff-9 that OpenROAD's own check passed after the ECO's antenna round.
-* (Closed since signoff-7, listed here for the change.) Slew and capacitance pass in signoff-9: the ECO keeps the smallest buffers and the delay cells
-  out of its repair and lifts the case analysis for it (commit 6457293).
 * clk_core's insertion delay, 3.43 ns against 3.0 ns, and skew 0.73 ns against 0.5 ns (own-9 on the new
   RTL's layout; 3.20 and 0.49 ns in own-7 on the older one): the transform engine's registers sit four
   buffer levels below a gate three repeaters from the pin, and the library's fanout limit of eight
   sets that depth. The third attempt at the tree brought the skew within clk_core from 0.80 to
   0.49 ns on the routed database, within its limit (runs/clock_tree_designed.rst).
-* Port skew in shift at the divider's two clock registers, 2.63 ns against 1.2 ns (signoff-9), also on the
-  RTL of commit 9ee9809: shift leaves scan_en free, and it reaches every scan flop's SCE pin, so those two
-  registers stay port registers. Keeping them out of the scan chains is the next attempt.
+* Port skew in shift at the divider's two clock registers, 2.63 ns against 1.2 ns (signoff-9): as
+  scan flops their SCE pins took the free scan_en port on the early tap. The fourth attempt (commit
+  after 42118d9, runs/clock_tree_designed.rst) leaves those two clock-generating flops off the chains;
+  the flow on it has reached global routing (place-9, cts-17, grt-10), and the port skew has not yet
+  been measured on a routed database.
 * The whole-design mutant draw at 25 of 30: the five survivors break rules that the specification
   now states, but the sign-off's design check refuses a bench that reaches inside the design, and the
   ports can't show them (runs/mutants.rst).
