@@ -919,3 +919,23 @@ are beside this file. layout.png is the routed picture of final-11, after the se
      -
      - views check passes; scan shift passes (8 chains), reset check passes, idle power passes, floorplan check passes; clock report fails: clk_core insertion 3.425 ns and skew 0.734 ns (clk_half 2.844, clk_qtr 2.859 ns, crossing skew 0.390 ns pass)
      - clock_tree_designed.rst
+   * - place-9, cts-17, grt-10, route-10
+     - 9ee9809, flow of commit e553080 (divider clock flops off the chains), 8 threads, from synthesis on a new machine
+     - routed: place 352 s, tree 678 + 93 + 45 s (582 hold buffers in shift), global route 1,206 s, detailed route 1,361 s; the divider flops have no timing path from a port in shift on grt-10's estimate (own OpenSTA query; a scan flop's SCE as control has one)
+     - +0.027 ns (grt-10)
+     -
+     - +0.043 ns (grt-10)
+     - 0
+     - 0 (route-10), 35 antenna nets
+     -
+     - clock_tree_designed.rst
+   * - ci-10
+     - e553080, clean clone
+     - .ci/run: function checks, model, flow through placement, early check, floorplan and chain check
+     -
+     -
+     -
+     -
+     -
+     - rc 0 in 16 min 52 s (machine beside route-10); floorplan check: 2 divider clock flops off the chains, 18,252 of 18,252 scan flops on the chains
+     -

@@ -92,8 +92,8 @@ Open, each with its figure in signoff/pending:
 * Port skew in shift at the divider's two clock registers, 2.63 ns against 1.2 ns (signoff-9): as
   scan flops their SCE pins took the free scan_en port on the early tap. The fourth attempt (commit
   after 42118d9, runs/clock_tree_designed.rst) leaves those two clock-generating flops off the chains;
-  the flow on it has reached global routing (place-9, cts-17, grt-10), and the port skew has not yet
-  been measured on a routed database.
+  the flow on it has reached detailed routing (place-9, cts-17, grt-10, route-10: 0 violations), and the port skew has not yet
+  been measured on an extracted database; on grt-10 the two flops have no timing path from a port in shift.
 * The whole-design mutant draw at 25 of 30: the five survivors break rules that the specification
   now states, but the sign-off's design check refuses a bench that reaches inside the design, and the
   ports can't show them (runs/mutants.rst).
