@@ -9,6 +9,7 @@ foreach corner $::env(CORNERS) {
     read_spef -corner $corner $::env(ECO_DIR)/input_$corner.spef
 }
 write_slack_log $::env(ECO_DIR)/before.log
+eco_step "repair"
 
 # Only the nets that a repair changes are routed again; every other wire, the clock nets' among them,
 # stays as routed. New nets are estimated from wire-load models, which miss the routes' detours around
@@ -30,26 +31,39 @@ set_dont_use $small_cells
 unset_case_analysis [get_ports {test_mode scan_en}]
 repair_design -slew_margin 30 -cap_margin 20
 set_case_analysis 0 [get_ports {test_mode scan_en}]
-repair_timing -setup -repair_tns 100
+# The setup repair keeps a margin for the same reason: eco-17 repaired its worst endpoints to +0.003 ns
+# on the estimate, and the extraction after its routing read -0.237 ns at the same endpoints.
+repair_timing -setup -repair_tns 100 -setup_margin 0.2
 unset_dont_use $small_cells
 repair_timing -hold -hold_margin 0.05
+eco_step "legalize and route"
 set func_nets [place_changed_cells $held]
 unroute $func_nets
 global_route -end_incremental -congestion_report_file $::env(ECO_DIR)/congestion.rpt
 filler_placement {sg13g2_fill_1 sg13g2_fill_2}
 source flow/supplies.tcl
+eco_step "detailed route"
 detailed_route -output_drc $::env(ECO_DIR)/drc.rpt -verbose 1
 
-# one antenna round on the routed wires, which global routing only estimated
+# One antenna round on the routed wires, which global routing only estimated. The repair runs every
+# time, with a margin: signoff-9 found two nets over the ratio (390 and 266 against 200) on the final
+# database of a round whose own check here had read 0, so the round can't wait for that check to find
+# something. The router runs again when the repair placed a diode or the check found a violation.
+eco_step "antenna round"
 set round 0
-if {[check_antennas] > 0} {
-    remove_fillers
-    repair_antennas -iterations 5 -ratio_margin 30
-    filler_placement {sg13g2_fill_1 sg13g2_fill_2}
-    source flow/supplies.tcl
+set violations [check_antennas]
+set diodes [diode_count]
+remove_fillers
+repair_antennas -iterations 5 -ratio_margin 30
+set inserted [expr {[diode_count] - $diodes}]
+puts "ECO: antenna round: $violations nets over the ratio, $inserted diodes inserted"
+filler_placement {sg13g2_fill_1 sg13g2_fill_2}
+source flow/supplies.tcl
+if {$violations > 0 || $inserted > 0} {
     detailed_route -output_drc $::env(ECO_DIR)/drc.rpt -verbose 1
     incr round
 }
+eco_step "checks"
 
 check_placement -verbose
 check_antennas -report_file $::env(ECO_DIR)/antenna.rpt
@@ -65,4 +79,5 @@ write_db $::env(ECO_DIR)/eco.odb
 set log [open $::env(ECO_DIR)/sizes.log w]
 puts $log [format "nets rerouted         %6d" [llength [lsort -unique [concat $shift_nets $func_nets]]]]
 puts $log [format "antenna rounds        %6d" $round]
+puts $log [format "antenna diodes        %6d" $inserted]
 close $log

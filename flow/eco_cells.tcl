@@ -95,3 +95,19 @@ proc unrouted_nets {} {
     }
     return $found
 }
+
+# the antenna diodes placed so far
+proc diode_count {} {
+    set count 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] eq "sg13g2_antennanp"} {
+            incr count
+        }
+    }
+    return $count
+}
+
+# a step's start in the log, so that each round's time can be read by step
+proc eco_step {name} {
+    puts "ECO step: $name at [clock format [clock seconds] -format %H:%M:%S]"
+}
