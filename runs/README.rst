@@ -907,7 +907,7 @@ are beside this file. layout.png is the routed picture of final-11, after the se
      - passes at every corner in both modes
      -
      - DRC passes
-     - FAIL: antenna (2 nets), and the electrical and record rows are stale (electrical passes, so its pending row is removed; the record holds signoff-7's setup); open: setup, shift port skew 2.63 ns, mutants 25 of 30; DRC, LVS, routing, IR drop (0.045% VDD, 0.062% VSS), power 102.8 mW, hold, electrical (its pending row now has nothing under it and is removed); antenna FAIL, 2 nets; open: setup, shift port skew 2.63 ns, mutants 25 of 30; bench, coverage, gatesim, equiv, crossings, placement, grid, power, macros, parasitics, corners, sdc pass
+     - FAIL: antenna (2 nets), and the electrical and record rows are stale (electrical passes, so its pending row is removed; the record holds signoff-7's setup); open: setup, shift port skew 2.63 ns, mutants 25 of 30; DRC, LVS, routing, IR drop (0.045% VDD, 0.062% VSS), power 102.8 mW, hold, electrical, bench, coverage, gatesim, equiv, crossings, placement, grid, power, macros, parasitics, corners and sdc pass
      - eco_incremental.rst
    * - views-5, own-9
      - final-11
