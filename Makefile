@@ -13,7 +13,7 @@ ORFS = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk PROJECT=$(
 	NUM_CORES=$(THREADS) WORK_HOME=$(abspath $(BUILD))/orfs RESULTS_DIR=$(abspath $(BUILD))/synth \
 	LOG_DIR=$(abspath $(BUILD))/synth/logs REPORTS_DIR=$(abspath $(BUILD))/synth/reports OBJECTS_DIR=$(abspath $(BUILD))/synth/objects
 
-.PHONY: synth floorplan scan pdn place cts grt route eco eco2 final gds views signoff signoff-command release ci ci-function ci-layout clean FORCE
+.PHONY: synth floorplan scan pdn place cts grt route eco eco2 antenna final gds views signoff signoff-command release ci ci-function ci-layout clean FORCE
 .DELETE_ON_ERROR:
 
 synth: $(BUILD)/synth/1_synth.odb
@@ -26,6 +26,7 @@ grt: $(BUILD)/grt/grt.odb
 route: $(BUILD)/route/route.odb
 eco: $(BUILD)/eco/eco.odb
 eco2: $(BUILD)/eco2/eco.odb
+antenna: $(BUILD)/antenna/antenna.odb
 final: $(BUILD)/final/final.odb
 gds: $(BUILD)/final/final.gds
 
@@ -42,7 +43,8 @@ INPUTS_route = flow/route.tcl flow/supplies.tcl $(BUILD)/grt/grt.odb
 ECO_SCRIPTS = flow/eco.tcl flow/eco_shift.tcl flow/eco_extract.tcl flow/eco_cells.tcl flow/session.tcl flow/extract.tcl flow/supplies.tcl flow/corners.tcl flow/slack_log.tcl flow/config.mk $(SDC)
 INPUTS_eco = $(ECO_SCRIPTS) $(BUILD)/route/route.odb
 INPUTS_eco2 = $(ECO_SCRIPTS) $(BUILD)/eco/eco.odb
-INPUTS_final = flow/final.tcl flow/extract.tcl flow/corners.tcl flow/slack_log.tcl flow/config.mk $(SDC) $(BUILD)/eco2/eco.odb
+INPUTS_antenna = flow/antenna.tcl flow/eco_cells.tcl flow/supplies.tcl $(BUILD)/eco2/eco.odb
+INPUTS_final = flow/final.tcl flow/extract.tcl flow/corners.tcl flow/slack_log.tcl flow/config.mk $(SDC) $(BUILD)/antenna/antenna.odb
 
 $(BUILD)/floorplan/inputs.sha: $(BUILD)/synth/1_synth.odb
 $(BUILD)/scan/inputs.sha: $(BUILD)/floorplan/floorplan.odb
@@ -53,7 +55,8 @@ $(BUILD)/grt/inputs.sha: $(BUILD)/cts/cts.odb
 $(BUILD)/route/inputs.sha: $(BUILD)/grt/grt.odb
 $(BUILD)/eco/inputs.sha: $(BUILD)/route/route.odb
 $(BUILD)/eco2/inputs.sha: $(BUILD)/eco/eco.odb
-$(BUILD)/final/inputs.sha: $(BUILD)/eco2/eco.odb
+$(BUILD)/antenna/inputs.sha: $(BUILD)/eco2/eco.odb
+$(BUILD)/final/inputs.sha: $(BUILD)/antenna/antenna.odb
 
 # a stamp is rewritten only when the hashes differ, so its date moves only then
 $(BUILD)/%/inputs.sha: FORCE
@@ -109,6 +112,10 @@ $(BUILD)/eco2/eco.odb: export ECO_INPUT = $(abspath $(BUILD))/eco/eco.odb
 $(BUILD)/eco2/eco.odb: export ECO_DIR = $(abspath $(BUILD))/eco2
 $(BUILD)/eco2/eco.odb: $(BUILD)/eco2/inputs.sha
 	set -e; $(ECO_ROUND)
+
+# antenna rounds on the second round's database until OpenROAD's check finds none, at most three
+$(BUILD)/antenna/antenna.odb: $(BUILD)/antenna/inputs.sha
+	$(RUN)
 
 $(BUILD)/final/final.odb: $(BUILD)/final/inputs.sha
 	$(RUN)

@@ -1,7 +1,7 @@
 source flow/corners.tcl
 source flow/slack_log.tcl
 source flow/extract.tcl
-read_db $::env(BUILD)/eco2/eco.odb
+read_db $::env(BUILD)/antenna/antenna.odb
 set final $::env(BUILD)/final
 
 # Verilog can't hold a net and a cell of one name, and the resizer's numbered names can meet, so such

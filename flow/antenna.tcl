@@ -1,0 +1,40 @@
+source flow/eco_cells.tcl
+read_db $::env(BUILD)/eco2/eco.odb
+set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
+set dir $::env(BUILD)/antenna
+
+# The last antenna misses, on the routed database of the ECO's second round. Each ECO round runs one
+# antenna round, whose router can leave a violation on a net that it routed again (eco2 of the flow of
+# commit d090bc2 left one Metal3 net in the memory steering at 648 against 200). Here the rounds repeat,
+# with the same margin, until OpenROAD's check finds none, at most three times; only the repaired nets'
+# wires change.
+set rounds 0
+set diodes [diode_count]
+set found [check_antennas]
+puts "antenna stage: $found nets over the ratio on the ECO's database"
+while {$found > 0 && $rounds < 3} {
+    remove_fillers
+    repair_antennas -iterations 5 -ratio_margin 30
+    filler_placement {sg13g2_fill_1 sg13g2_fill_2}
+    source flow/supplies.tcl
+    detailed_route -output_drc $dir/drc.rpt -verbose 1
+    incr rounds
+    set found [check_antennas]
+    puts "antenna stage: round $rounds, $found nets over the ratio"
+}
+check_placement -verbose
+check_antennas -report_file $dir/antenna.rpt
+
+# a net that the router did not reach would be open in the layout
+set open [unrouted_nets]
+if {[llength $open] > 0} {
+    error "antenna stage: [llength $open] nets have no wire, among them [lrange $open 0 9]"
+}
+
+write_db $dir/antenna.odb
+
+set log [open $dir/sizes.log w]
+puts $log [format "antenna rounds        %6d" $rounds]
+puts $log [format "antenna diodes        %6d" [expr {[diode_count] - $diodes}]]
+puts $log [format "antenna nets left     %6d" $found]
+close $log
