@@ -600,13 +600,19 @@ parasitics. That estimate reads the long nets between the transform engine and t
 at about half the slew that extraction gives, because their routes detour around the steering bus,
 so the slew target keeps a margin of 50% and the capacitance target 30%.
 
-The last misses are repaired on the routed database by an ECO stage. The extraction rules are
-nominal, and the sign-off scales their capacitance by 1.12 at the slow corner and 0.88 at the fast
-one, so the flow extracts once and scales the same way. Shift's hold is repaired first, in a session
-of its own, then slew, capacitance, setup and hold in func. Every signal wire is then removed and the
-design routed again, since the detailed router can't read back its own jogs to off-grid macro and
-port pins, and antennas are repaired on the routed wires in one more round of routing. The final views,
-and both corners' extractions, come from this stage.
+The last misses are repaired on the routed database by an ECO stage in two rounds. The extraction
+rules are nominal, and the sign-off scales their capacitance by 1.12 at the slow corner and 0.88 at
+the fast one, so each round extracts the routed wires once and scales them the same way, in a session
+that writes no database. Shift's hold is repaired first, in a session of its own, then slew,
+capacitance, setup and hold in func. Placed cells are held while a repair runs, so only new and
+resized cells are legalized, and only the nets that a repair changed lose their wires and are routed
+again; the clock nets and every other wire stay as routed. A new net is sized on an estimate that
+misses its route's detours, so the slew target keeps a margin of 30%, the capacitance target 20% and
+the setup repair 0.2 ns. Each round ends with an antenna repair on the routed wires, with a ratio
+margin of 30%, and routes again where it placed a diode. The second round repairs the first round's
+new cells on the wires that it routed. An antenna stage then repeats the antenna round until
+OpenROAD's check finds no violation, at most three times, and the final views and both corners'
+extractions come from its database.
 
 Power
 =====
