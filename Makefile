@@ -13,7 +13,7 @@ ORFS = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk PROJECT=$(
 	NUM_CORES=$(THREADS) WORK_HOME=$(abspath $(BUILD))/orfs RESULTS_DIR=$(abspath $(BUILD))/synth \
 	LOG_DIR=$(abspath $(BUILD))/synth/logs REPORTS_DIR=$(abspath $(BUILD))/synth/reports OBJECTS_DIR=$(abspath $(BUILD))/synth/objects
 
-.PHONY: synth floorplan scan pdn place cts grt route eco eco2 antenna final gds views signoff signoff-command release ci ci-function ci-layout clean FORCE
+.PHONY: synth floorplan scan pdn place cts grt route eco eco2 hold antenna final gds views signoff signoff-command release ci ci-function ci-layout clean FORCE
 .DELETE_ON_ERROR:
 
 synth: $(BUILD)/synth/1_synth.odb
@@ -26,6 +26,7 @@ grt: $(BUILD)/grt/grt.odb
 route: $(BUILD)/route/route.odb
 eco: $(BUILD)/eco/eco.odb
 eco2: $(BUILD)/eco2/eco.odb
+hold: $(BUILD)/hold/hold.odb
 antenna: $(BUILD)/antenna/antenna.odb
 final: $(BUILD)/final/final.odb
 gds: $(BUILD)/final/final.gds
@@ -43,7 +44,8 @@ INPUTS_route = flow/route.tcl flow/supplies.tcl $(BUILD)/grt/grt.odb
 ECO_SCRIPTS = flow/eco.tcl flow/eco_shift.tcl flow/eco_extract.tcl flow/eco_cells.tcl flow/session.tcl flow/extract.tcl flow/supplies.tcl flow/corners.tcl flow/slack_log.tcl flow/config.mk $(SDC)
 INPUTS_eco = $(ECO_SCRIPTS) $(BUILD)/route/route.odb
 INPUTS_eco2 = $(ECO_SCRIPTS) $(BUILD)/eco/eco.odb
-INPUTS_antenna = flow/antenna.tcl flow/eco_cells.tcl flow/supplies.tcl $(BUILD)/eco2/eco.odb
+INPUTS_hold = flow/hold.tcl flow/eco_extract.tcl flow/eco_cells.tcl flow/session.tcl flow/extract.tcl flow/supplies.tcl flow/corners.tcl flow/config.mk $(SDC) $(BUILD)/eco2/eco.odb
+INPUTS_antenna = flow/antenna.tcl flow/eco_cells.tcl flow/supplies.tcl $(BUILD)/hold/hold.odb
 INPUTS_final = flow/final.tcl flow/extract.tcl flow/corners.tcl flow/slack_log.tcl flow/config.mk $(SDC) $(BUILD)/antenna/antenna.odb
 
 $(BUILD)/floorplan/inputs.sha: $(BUILD)/synth/1_synth.odb
@@ -55,7 +57,8 @@ $(BUILD)/grt/inputs.sha: $(BUILD)/cts/cts.odb
 $(BUILD)/route/inputs.sha: $(BUILD)/grt/grt.odb
 $(BUILD)/eco/inputs.sha: $(BUILD)/route/route.odb
 $(BUILD)/eco2/inputs.sha: $(BUILD)/eco/eco.odb
-$(BUILD)/antenna/inputs.sha: $(BUILD)/eco2/eco.odb
+$(BUILD)/hold/inputs.sha: $(BUILD)/eco2/eco.odb
+$(BUILD)/antenna/inputs.sha: $(BUILD)/hold/hold.odb
 $(BUILD)/final/inputs.sha: $(BUILD)/antenna/antenna.odb
 
 # a stamp is rewritten only when the hashes differ, so its date moves only then
@@ -113,7 +116,16 @@ $(BUILD)/eco2/eco.odb: export ECO_DIR = $(abspath $(BUILD))/eco2
 $(BUILD)/eco2/eco.odb: $(BUILD)/eco2/inputs.sha
 	set -e; $(ECO_ROUND)
 
-# antenna rounds on the second round's database until OpenROAD's check finds none, at most three
+# hold in func at the fast corner alone, as the sign-off times it, on the second round's database:
+# extraction in a session of its own, then the repair, which routes again only the changed nets
+$(BUILD)/hold/hold.odb: export ECO_INPUT = $(abspath $(BUILD))/eco2/eco.odb
+$(BUILD)/hold/hold.odb: export ECO_DIR = $(abspath $(BUILD))/hold
+$(BUILD)/hold/hold.odb: export CORNERS = fast
+$(BUILD)/hold/hold.odb: $(BUILD)/hold/inputs.sha
+	set -e; $(OPENROAD) flow/eco_extract.tcl 2>&1 | tee $(@D)/eco_extract.log; \
+	$(OPENROAD) flow/hold.tcl 2>&1 | tee $(@D)/hold.log
+
+# antenna rounds on the hold stage's database until OpenROAD's check finds none, at most three
 $(BUILD)/antenna/antenna.odb: $(BUILD)/antenna/inputs.sha
 	$(RUN)
 
