@@ -445,5 +445,29 @@ divider clock flop, and name it:
 The chains hold 18,252 flops instead of 18,254 (chain 6 and the clk_core chains are as before in
 count: 2,940 each for chains 0 to 5, 562 for chain 6, 50 for chain 7).
 
-Not yet measured: the port skew itself needs the routed, extracted database and a whole sign-off run,
-which this pass has not reached; the pending row stays open until then.
+Measured on final-12, the routed and extracted database of eco-19 on this flow (signoff-10a, clocks
+check): the port skew in shift is met at every corner, and the clocks check passes with nothing under
+its pending row, which is removed.
+
+.. code-block:: text
+
+   pass port_skew/shift/slow_1p08V_125C/clk_core: 0.55696 ns (at most 1.2),
+        u_frame_writer/sample_re[0]$_DFF_PN0_/CLK at 2.098, mean 2.655; 0 of 18202 port registers over
+   pass port_skew/shift/typ_1p20V_25C/clk_core: 0.37494 ns (at most 1.2)
+   pass port_skew/shift/fast_1p32V_m40C/clk_core: 0.28587 ns (at most 1.2)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port skew in shift, slow corner
+     - Run
+     - Registers over 1.2 ns
+   * - 4.15 ns
+     - own-2 (stock tree)
+     - the divider's clock registers
+   * - 2.63 ns
+     - signoff-8, signoff-9 (third attempt: reset held inactive in test_mode)
+     - the divider's two clock registers
+   * - 0.557 ns
+     - signoff-10a (fourth attempt: the two clock flops off the chains)
+     - none of 18,202

@@ -236,3 +236,77 @@ clock arrives 0.34 ns before its launch clock (2.65 against 2.99 ns). The repair
 there on its estimate, and the routed wires took it back, as in earlier rounds. The sign-off's
 antenna check finds 2 nets that OpenROAD's own check passed after the antenna round (ratios 390 and
 266 against 200). Neither was studied further in this pass.
+
+eco-18 and eco-19: margins, an antenna round every time, and two stages after them
+=================================================================================
+
+The flow was built again from synthesis on a new machine (place-10 to route-11, the same stage inputs
+as place-9 to route-10, with the same figures: global route +0.027 ns setup, +0.043 ns hold, 35
+antenna nets after the router). Two changes went into the ECO stage first (commit d090bc2), each
+from the figures of eco-17 and signoff-9:
+
+- The setup repair keeps a margin of 0.2 ns. eco-17 had repaired its worst endpoints to +0.003 ns on
+  its estimate, and the extraction after its routing read -0.237 ns at the same endpoints: a repaired
+  net is sized before it has a route, and its route is longer than the estimate.
+- The antenna repair runs in every round, with its ratio margin of 30%, and the router runs again
+  where it placed a diode or the check found a violation. Before, it ran only when OpenROAD's check
+  found a violation, so the margin never applied once that check read 0.
+
+Each step's start is now in the log. Both rounds ran with ``make gds`` at 8 threads, alone on the
+machine.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - Shift session
+     - Functional repair
+     - Routing
+     - After the round
+   * - eco-18
+     - 326 hold endpoints, 101 hold buffers, 305 cells, 610 nets
+     - before: setup -0.782 ns, hold -0.074 ns; 147 slew, 24 fanout, 54 capacitance violations: 38
+       resized, 180 buffers in 183 nets; setup at 144 endpoints to +0.200 ns on the estimate (98
+       resized, 30 pin swaps); 26 hold buffers; 341 cells, 753 nets
+     - 1,360 nets; antenna round: 59 nets over the ratio, 95 diodes; 6 nets left; 32 minutes in all
+       (extraction 2, shift 2, repair 1, routing 9, antenna round 15)
+     - setup +0.124 ns, hold +0.053 ns (the second round's extraction)
+   * - eco-19
+     - 34 hold endpoints, 14 hold buffers, 32 cells, 64 nets
+     - 5 slew, 10 fanout, 2 capacitance violations: 13 buffers in 17 nets; setup at 6 endpoints to
+       +0.209 ns on the estimate (3 resized, 3 pin swaps); 16 cells, 37 nets
+     - 101 nets; antenna round: 8 nets, 21 diodes; 1 net left; 31 minutes
+     - setup +0.110 ns, hold +0.043 ns (final-12)
+
+The margin closed setup: +0.110 ns at the slow corner in final-12, where eco-17 gave -0.237 ns. The
+whole stage now takes about an hour for both rounds on this machine, against 3.5 hours for eco-16 and
+eco-17, which ran beside other runs on the earlier machine.
+
+A partial sign-off run on final-12 (signoff-10a: slack, clocks, antenna, electrical, -j 8) then read:
+
+.. code-block:: text
+
+   OPEN  antenna      0 of 1 items passed, 112 s
+         fail nets: 1 nets break an antenna rule: u_memory_steering/_0902_ on Metal3 at
+         u_memory_steering/_2803_/A (ratio 648.63, at most 200.00)
+   PASS  electrical   19 of 19 items passed, 524 s
+   OPEN  slack        41 of 42 items passed, 524 s
+         fail hold/func/fast_1p32V_m40C: -0.005791 ns (at least 0), syn_cir_re[3] to
+         u_frame_writer/cir_re[3]$_DFF_PN0_/D; 1 of 37934 endpoints miss
+   FAIL  clocks       22 of 23 items passed, 722 s
+         fail pending/*: nothing fails under the pending row tetbury_ce:clocks: remove the row
+
+The antenna net is the one that eco-19's own check left (same net, same ratio): the sign-off and
+OpenROAD's check now agree. The clocks row is in the clock tree record. Two stages follow the ECO's
+second round from commit 5b9746d and 4b5e805:
+
+- **hold** (flow/hold.tcl): the hold miss is on a port path that the ECO's two-corner sessions read
+  at +0.05 ns. With both corners loaded, the port budgets' reference register (the register nearest
+  the mean clock arrival at every loaded corner) and the divided clocks' latency are taken over both
+  corners; the sign-off times one corner a session. The stage extracts the second round's database
+  at the fast corner alone, in a session of its own, and repairs func hold with only the fast
+  libraries and that extraction loaded (``CORNERS = fast`` for the stage). hold-1 found 42 endpoints
+  under the 0.05 ns margin, inserted 5 hold buffers (41 cells new or resized, 82 nets routed again).
+- **antenna** (flow/antenna.tcl): antenna rounds repeat on the hold stage's database until
+  OpenROAD's check finds no net, at most three times. antenna-2 found 1 net, placed 1 diode, and
+  its check then read 0 after one round.

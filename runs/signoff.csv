@@ -9,11 +9,11 @@ tetbury_ce,core_area_um2,8.11121e+06
 tetbury_ce,die_area_um2,8.36293e+06
 tetbury_ce,excepted_endpoints,104
 tetbury_ce,exceptions,13
-tetbury_ce,hold_slack_ns,0.033668
+tetbury_ce,hold_slack_ns,0.042824
 tetbury_ce,max_delays_ns,10
 tetbury_ce,period_ns,10
 tetbury_ce,power_mw,102.268
-tetbury_ce,setup_slack_ns,-0.036764
+tetbury_ce,setup_slack_ns,0.110248
 tetbury_ce,synth_cells,132785
 tetbury_ce,timed_endpoints,130641
 tetbury_ce,wire_length_um,1.06182e+07
