@@ -3,7 +3,7 @@ Runs
 ====
 
 Each row is one run of the flow or of the sign-off checks. Records of the runs that decided something
-are beside this file. layout.png is the routed picture of final-11, after the second ECO round eco-17 on the RTL of commit 9ee9809
+are beside this file. layout.png is the routed picture of final-13, after the ECO's two rounds eco-18 and eco-19 and the hold and antenna stages, on the RTL of commit 9ee9809
 (written by flow/final.tcl), scaled to 640 pixels with ImageMagick (``convert final.png -resize 640x -colors 32 PNG8:layout.png``).
 
 .. list-table::
@@ -939,3 +939,63 @@ are beside this file. layout.png is the routed picture of final-11, after the se
      -
      - rc 0 in 16 min 52 s (machine beside route-10); floorplan check: 2 divider clock flops off the chains, 18,252 of 18,252 scan flops on the chains
      -
+   * - mutants-4
+     - 9ee9809 (commit c2fedb7), signoff 1.6d
+     - the mutants check alone (``--only mutants``, -j 5), 823 s
+     -
+     -
+     -
+     -
+     -
+     - whole-design draw 25 of 30 (83%), the same five survivors (6, 11, 17, 30, 31); 25 mutants set aside by the tool's rule and redrawn; control logic 14 of 20, passes
+     - mutants.rst
+   * - place-10, cts-18, grt-11, route-11
+     - 9ee9809, flow of commit c2fedb7 (the stage inputs of e553080), 8 threads, from synthesis on a new machine
+     - routed: place 383 s, 194 and 582 hold buffers in the tree stage, global route 1,450 s, detailed route 1,549 s
+     - +0.027 ns (grt-11)
+     -
+     - +0.043 ns (grt-11)
+     - 0
+     - 0 (route-11), 35 antenna nets
+     -
+     - eco_incremental.rst
+   * - eco-18, eco-19
+     - route-11, ECO scripts of commit d090bc2 (setup margin 0.2 ns, an antenna round every round), 8 threads
+     - first round: setup -0.782 ns before, 144 endpoints repaired, 1,360 nets routed again, 95 diodes, 32 min; second round: 101 nets, 21 diodes, 31 min
+     - +0.124 ns after eco-18; +0.110 ns (final-12)
+     -
+     - +0.043 ns (final-12)
+     -
+     - 0
+     - 1 antenna net left by eco-19 (Metal3, 648.63 against 200)
+     - eco_incremental.rst
+   * - final-12, signoff-10a
+     - eco-19
+     - final stage and GDS, then the sign-off's slack, clocks, antenna and electrical checks (-j 8)
+     - +0.110 ns
+     -
+     - -0.006 ns (func, fast, at the port syn_cir_re[3])
+     -
+     -
+     - electrical passes; clocks passes, shift port skew 0.557 ns against 1.2 ns; antenna 1 net (the one eco-19 left); slack 1 hold endpoint
+     - eco_incremental.rst, clock_tree_designed.rst
+   * - ci-11
+     - 4b5e805, clean clone
+     - .ci/run: function checks, model, flow through placement, early check, floorplan and chain check
+     -
+     -
+     -
+     -
+     -
+     - no error, in 16 min 19 s (beside the hold stage)
+     -
+   * - hold-1, antenna-2, final-13, signoff-10b
+     - eco-19, flow of commit 4b5e805
+     - hold in func at the fast corner alone: 42 endpoints, 5 hold buffers, 82 nets routed again; antenna stage: 1 net, 1 diode, 0 left after one round; final stage and GDS; then slack, clocks, antenna and electrical with --record (-j 8)
+     - +0.110 ns
+     -
+     - +0.043 ns
+     -
+     -
+     - slack, clocks, antenna and electrical pass; their pending rows are removed; runs/signoff.csv takes the period and both slacks
+     - eco_incremental.rst

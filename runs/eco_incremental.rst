@@ -238,7 +238,7 @@ antenna check finds 2 nets that OpenROAD's own check passed after the antenna ro
 266 against 200). Neither was studied further in this pass.
 
 eco-18 and eco-19: margins, an antenna round every time, and two stages after them
-=================================================================================
+==================================================================================
 
 The flow was built again from synthesis on a new machine (place-10 to route-11, the same stage inputs
 as place-9 to route-10, with the same figures: global route +0.027 ns setup, +0.043 ns hold, 35
