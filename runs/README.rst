@@ -999,3 +999,13 @@ are beside this file. layout.png is the routed picture of final-13, after the EC
      -
      - slack, clocks, antenna and electrical pass; their pending rows are removed; runs/signoff.csv takes the period and both slacks
      - eco_incremental.rst
+   * - views-6, own-10
+     - final-13
+     - the views and their read-back; the own checks, beside the whole sign-off run signoff-11 (``make signoff``)
+     -
+     -
+     -
+     -
+     -
+     - views check passes; scan shift passes (8 chains, 18,252 flops), reset check passes, idle power 4.18% passes, floorplan check passes; clock report fails on clk_core's insertion, 3.065 ns against 3.0 ns (skew within clk_core 0.404 ns, clk_half 2.809 ns, clk_qtr 2.725 ns, crossing skew 0.438 ns pass)
+     - clock_tree_designed.rst

@@ -471,3 +471,19 @@ its pending row, which is removed.
    * - 0.557 ns
      - signoff-10a (fourth attempt: the two clock flops off the chains)
      - none of 18,202
+
+The clock report on final-13 (own-10), the same tree with the ECO's margins, the hold stage and the
+antenna stage after it:
+
+.. code-block:: text
+
+   insertion clk_core          3.065 ns  3.000 ns  FAIL  u_memory_steering/g_capture[6].capture[2]$_DFF_PN0_/CLK
+   insertion clk_half          2.809 ns  3.600 ns  ok    scan_lockup_6/GATE_N
+   insertion clk_qtr           2.725 ns  3.600 ns  ok    u_frame_writer/fb_data[19]$_DFFE_PN0P_/CLK
+   skew clk_core               0.404 ns  0.500 ns  ok    ... capture[2] 3.065, u_transform_engine/g_multiplier[11].u_multiplier/b_q[9] 2.660
+   crossing skew               0.438 ns  0.600 ns  ok    clk_qtr u_frame_writer/cir_data[2] 2.598 to clk_core u_cir/u_macro/A_CLK 3.036
+
+own-9 read 3.425 ns and 0.734 ns on final-11, the previous pass of the same tree stage; the two
+passes differ from the ECO stage on, whose rounds reroute only the nets that they change and so keep
+the clock wires as routed. Skew within clk_core is within its limit again; the insertion delay misses
+by 65 ps at the steering's capture registers. That miss was not worked on in this pass.

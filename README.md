@@ -9,50 +9,48 @@ hold two received frames, the transform workspace, the channel response, the dec
 impulse responses. The block is built flat: ORFS synthesis, then the project's own OpenROAD stages
 through scan stitching, clock trees, routing and GDS.
 
-![Routed layout of final-11, after the ECO's second round on the RTL of commit 9ee9809: the macro ring, with the logic and its wiring in the middle band](runs/layout.png)
+![Routed layout of final-13, after the ECO's two rounds and the hold and antenna stages on the RTL of commit 9ee9809: the macro ring, with the logic and its wiring in the middle band](runs/layout.png)
 
 ## Targets and results
 
-The figures below come from the latest pass of the flow, on the RTL of commit 9ee9809: place-8 to
-route-9 from a clean clone of commit 930249f, then the ECO's two rounds eco-16 and eco-17, final-11
-and its GDS with the flow of commit 3b0add7 (the same stage inputs). That pass was judged by the
-whole sign-off run signoff-9 (93 minutes, -j 10), the views' read-back views-5 and the own checks
-own-9. Where a row names an earlier run, signoff-9 and own-9 did not measure that figure;
+The figures below come from the latest pass of the flow, on the RTL of commit 9ee9809, built from an
+empty build folder on one machine at 8 threads: place-10 to route-11 with the stage inputs of commit
+c2fedb7, the ECO's two rounds eco-18 and eco-19 with those of commit d090bc2, and the hold and
+antenna stages (hold-1, antenna-2) and final-13 with those of commit 4b5e805; the flow has not
+changed since. That pass was judged by the sign-off's slack, clocks, antenna and electrical checks
+(signoff-10b), the views' read-back (views-6) and the own checks (own-10). Rows that name signoff-9
+were not measured on this pass: signoff-9 judged final-11, the previous pass on the same RTL.
 runs/README.rst lists every run.
-
-signoff-9 reads FAIL, on antenna (2 nets) and on two stale pending rows: electrical, which now passes
-and whose row is removed, and the record, since runs/signoff.csv still holds signoff-7's setup
-figure. Open besides: setup, shift port skew and mutants.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
 | Frame with one refinement, sample 254 of the next header to the last soft symbol | at most 52,000 core cycles | 48,650 | signoff-9 |
-| Bit-exact output against the reference model | every soft symbol and channel state | every bench run and case passes | signoff-9 |
+| Bit-exact output against the reference model | every soft symbol and channel state | every bench run and case passes | signoff-9, ci-11 |
 | Gate-level simulation, zero delay | every run on both netlists | 24 of 24 | signoff-9 |
 | Coverage of the RTL | 90% of lines and branches | 95.47% of lines, 90.39% of branches | signoff-9 |
-| Mutants caught | 85% of 30, 70% of 20 | 25 of 30; control logic 14 of 20, passes | signoff-9 |
-| Setup, extracted | 0 ns or more | -0.237 ns at the slow corner, 5 endpoints (TNS -0.36 ns), in the 20-point kernel's lane 1 | signoff-9 |
-| Hold, extracted | 0 ns or more | passes at every corner in both modes | signoff-9 |
-| Slew, capacitance and fanout limits | none over | passes | signoff-9 |
-| Insertion delay, clk_core | at most 3.0 ns | 3.425 ns, at the 27-point kernel's third-stage registers | own-9 |
-| Insertion delay, clk_half and clk_qtr, from the clk_core pin | at most 3.6 ns | 2.844 and 2.859 ns | own-9 |
-| Skew within clk_core | at most 0.5 ns | 0.734 ns | own-9 |
-| Skew within clk_half and clk_qtr | at most 0.5 ns | 0.06 and 0.22 ns | own-7 |
-| Skew between core and divided arrivals at the crossing register pairs | at most 0.6 ns | 0.390 ns | own-9 |
-| Clock slew, port skew | 150 ps at the typical corner; registers on port paths within 3% of the period of their mean (1.2 ns in shift) | slew passes; func passes; 2.63 ns in shift at the divider's two clock registers against 1.2 ns | signoff-9 |
+| Mutants caught | 85% of 30, 70% of 20 | 25 of 30; control logic 14 of 20, passes | mutants-4, ci-11 |
+| Setup, extracted | 0 ns or more | +0.110 ns at the slow corner | signoff-10b |
+| Hold, extracted | 0 ns or more | passes at every corner in both modes, worst +0.043 ns | signoff-10b |
+| Slew, capacitance and fanout limits | none over | passes | signoff-10b |
+| Insertion delay, clk_core | at most 3.0 ns | 3.065 ns, at the memory steering's capture registers | own-10 |
+| Insertion delay, clk_half and clk_qtr, from the clk_core pin | at most 3.6 ns | 2.809 and 2.725 ns | own-10 |
+| Skew within clk_core | at most 0.5 ns | 0.404 ns | own-10 |
+| Skew within clk_half and clk_qtr | at most 0.5 ns | 0.134 and 0.167 ns | own-10 |
+| Skew between core and divided arrivals at the crossing register pairs | at most 0.6 ns | 0.438 ns | own-10 |
+| Clock slew, port skew | 150 ps at the typical corner; registers on port paths within 3% of the period of their mean (1.2 ns in shift) | passes; in shift 0.557 ns at the slow corner | signoff-10b |
 | Detailed routing, Metal2 to Metal5 | no violation, no open net | 0 violations; no open net, the routing check passes | signoff-9 |
 | LVS | no mismatch | passes | signoff-9 |
-| Antennas | none | 2 nets (389.95 on Metal4, 265.67 on Metal3, against 200), which OpenROAD's own check passed after the ECO's antenna round | signoff-9 |
+| Antennas | none | none | signoff-10b |
 | DRC | no marker | passes (main rules; the kit's extra rules left out as at a release) | signoff-9 |
-| Scan chains | eight, none ending on a synchronizer's first stage | eight, shift simulation passes on the final netlist | own-9 |
-| Control outputs known after reset, four-state simulation of the RTL | no X or Z | dmp_valid, dmp_first, reg_ack known | own-9 |
-| Utilization at the floorplan, aspect ratio | 52%, 1.4:1 | 51.97%, 1.399 | own-9 |
+| Scan chains | eight, none ending on a synchronizer's first stage | eight, shift simulation passes on the final netlist | own-10 |
+| Control outputs known after reset, four-state simulation of the RTL | no X or Z | dmp_valid, dmp_first, reg_ack known | own-10 |
+| Utilization at the floorplan, aspect ratio | 52%, 1.4:1 | 51.97%, 1.399 | own-10 |
 | Cells | setting 235,000 (twice the measured size); the size check allows 352,500 | 117,500 with buffers and ties aside, passes | signoff-7 |
 | Outline | frozen at the die of final-6, at most 8,370,000 um2 | 3,408.96 x 2,453.22 um (8,362,929 um2), passes | signoff-9 |
-| Idle power, standard cells, extracted | at most 15% of full load | passes (own-9); 4.13%, at most 8.64% with the workload's propagated activity held still (own-8, on final-9) | own-9, own-8 |
+| Idle power, standard cells, extracted | at most 15% of full load | 4.18%, at most 8.67% with the workload's propagated activity held still | own-10 |
 | Static IR drop | at most 3% per rail | 0.045% on VDD (0.539 mV), 0.062% on VSS (0.749 mV), fed only where the chip's TopMetal2 straps (150 um pitch) cross the TopMetal1 stripes | signoff-9 |
 | Power, workload run, all cells and macros | none stated | 102.8 mW | signoff-9 |
-| Hand-off views read back | every view | passes; the chip harness, clocked at the block's mean arrivals, meets every port budget at the slow and fast corners | views-5 |
+| Hand-off views read back | every view | passes; the chip harness, clocked at the block's mean arrivals, meets every port budget at the slow and fast corners | views-6 |
 
 ## Status
 
@@ -71,34 +69,25 @@ with scan stitching, a clock tree built by hand (a repeater chain from the clk_c
 gate and tap, gates at their sinks' centre behind a strong buffer, trees by place eight loads a level
 in groups of bounded span, subtrees balanced inside each tree and then the branches and taps by delay
 cells, the divider and both bypass multiplexers on the early tap, clock nets on Metal4 and Metal5),
-repair at global route, antenna diodes at the macros, routing and fill, and an incremental ECO stage
-in two rounds on the routed database that keeps every untouched wire; the hand-off views (`make
-views`) with the clocks' mean arrivals for the chip's tree, and their read-back check; `make
-signoff`; the project's own checks; and `make ci`, which runs the function checks beside the flow
-through placement. DRC, LVS, routing, parasitics, hold, slew and capacitance, IR drop and the
-function checks pass in signoff-9; runs/signoff.csv still holds signoff-7's figures, so the record
-check fails on setup.
+repair at global route, antenna diodes at the macros, routing and fill, an incremental ECO stage in
+two rounds on the routed database that keeps every untouched wire, a hold stage at the fast corner
+alone and an antenna stage; the hand-off views (`make views`) with the clocks' mean arrivals for the
+chip's tree, and their read-back check; `make signoff`; the project's own checks; and `make ci`,
+which runs the function checks beside the flow through placement. On final-13 setup, hold, slew and
+capacitance, antennas, clock slew and port skew in both modes pass (signoff-10b), and so do the own
+checks but the clock report's insertion delay (own-10).
 
 Open, each with its figure in signoff/pending:
 
-* Setup, -0.237 ns at 5 endpoints in the 20-point kernel (signoff-9 on the new RTL's layout; -0.037 ns
-  in signoff-7 on the older one).
-* Antennas, 2 nets in signoff-9 that OpenROAD's own check passed after the ECO's antenna round.
-* clk_core's insertion delay, 3.43 ns against 3.0 ns, and skew 0.73 ns against 0.5 ns (own-9 on the new
-  RTL's layout; 3.20 and 0.49 ns in own-7 on the older one): the transform engine's registers sit four
-  buffer levels below a gate three repeaters from the pin, and the library's fanout limit of eight
-  sets that depth. The third attempt at the tree brought the skew within clk_core from 0.80 to
-  0.49 ns on the routed database, within its limit (runs/clock_tree_designed.rst).
-* Port skew in shift at the divider's two clock registers, 2.63 ns against 1.2 ns (signoff-9): as
-  scan flops their SCE pins took the free scan_en port on the early tap. The fourth attempt (commit
-  after 42118d9, runs/clock_tree_designed.rst) leaves those two clock-generating flops off the chains;
-  the flow on it has reached detailed routing (place-9, cts-17, grt-10, route-10: 0 violations), and the port skew has not yet
-  been measured on an extracted database; on grt-10 the two flops have no timing path from a port in shift.
+* clk_core's insertion delay, 3.065 ns against 3.0 ns, at the memory steering's capture registers
+  (own-10); skew within clk_core is 0.404 ns, within its limit. The transform engine's and the
+  steering's registers sit four buffer levels below a gate three repeaters from the pin, and the
+  library's fanout limit of eight sets that depth (runs/clock_tree_designed.rst).
 * The whole-design mutant draw at 25 of 30: the five survivors break rules that the specification
   now states, but the sign-off's design check refuses a bench that reaches inside the design, and the
   ports can't show them (runs/mutants.rst).
-* Release 1.0 has not been made: no whole `make signoff` has passed on one commit, and one pass of
-  the flow with the ECO's second round takes longer than the runs here allowed.
+* Release 1.0 has not been made: the whole sign-off run on this pass (`make signoff`, signoff-11)
+  and the release run have not finished.
 
 ## Use
 
