@@ -483,7 +483,7 @@ antenna stage after it:
    skew clk_core               0.404 ns  0.500 ns  ok    ... capture[2] 3.065, u_transform_engine/g_multiplier[11].u_multiplier/b_q[9] 2.660
    crossing skew               0.438 ns  0.600 ns  ok    clk_qtr u_frame_writer/cir_data[2] 2.598 to clk_core u_cir/u_macro/A_CLK 3.036
 
-own-9 read 3.425 ns and 0.734 ns on final-11, the previous pass of the same tree stage; the two
-passes differ from the ECO stage on, whose rounds reroute only the nets that they change and so keep
-the clock wires as routed. Skew within clk_core is within its limit again; the insertion delay misses
-by 65 ps at the steering's capture registers. That miss was not worked on in this pass.
+own-9 read 3.425 ns and 0.734 ns on final-11, the previous pass with the same tree stage inputs.
+The two passes differ from the ECO stage on; why the clock report moved by 0.36 ns between them was
+not looked into. Skew within clk_core is within its limit again; the insertion delay misses by 65 ps
+at the steering's capture registers. That miss was not worked on in this pass.
