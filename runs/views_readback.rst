@@ -168,3 +168,61 @@ failed:
      - 0.962 ns
      - 0.630 ns
      - 0.429 ns
+
+
+views-6 on final-13
+===================
+
+``make views`` built the views from final-13 (the flow of commit 4b5e805), and ``make signoff`` ran
+the read-back (``scripts/views_check.py``) as its own-views part: it passes. The GDS reads in KLayout
+with top cell tetbury_ce, extent 3,408.96 x 2,453.22 um and 35 layers, none of them TopMetal2; the
+netlist with supply pins has 894,691 instances, each with VDD and VSS; each corner's SPEF leaves only
+the 8,446 unloaded nets without parasitics. The harness drives clk_core and ``div_sync``, models the
+neighbours' dividers, and its chip tree delivers each clock at the block's mean arrival from the
+latency view (slow: clk_core 2.557, clk_half 2.529, clk_qtr 2.393, clk_sys 0.947 ns). Port slacks in
+ns, the block's own flat timing against the abstract in the harness, at the slow and fast corners
+(the typical corner has no flat timing of the block to compare):
+
+.. code-block:: text
+
+   | Ports | Check | Corner | Block | Abstract, harness | Difference | Abstract, boundary |
+   | syn_inputs | setup | slow |   18.812 |   18.963 |    0.152 |   21.361 |
+   | syn_inputs | setup | fast |   20.145 |   20.195 |    0.050 |   21.225 |
+   | syn_inputs | hold | slow |    0.497 |    0.529 |    0.032 |    1.071 |
+   | syn_inputs | hold | fast |    0.073 |    0.100 |    0.027 |    0.377 |
+   | dmp_ready | setup | slow |    6.513 |    6.711 |    0.198 |    9.250 |
+   | dmp_ready | setup | fast |    8.341 |    8.413 |    0.072 |    9.519 |
+   | dmp_ready | hold | slow |    0.785 |    0.852 |    0.067 |    1.265 |
+   | dmp_ready | hold | fast |    0.235 |    0.268 |    0.033 |    0.477 |
+   | dmp_outputs | setup | slow |    7.944 |    7.685 |   -0.259 |    8.098 |
+   | dmp_outputs | setup | fast |    8.826 |    8.713 |   -0.113 |    8.922 |
+   | dmp_outputs | hold | slow |    1.112 |    0.849 |   -0.264 |    3.389 |
+   | dmp_outputs | hold | fast |    0.426 |    0.310 |   -0.117 |    1.415 |
+   | div_sync | setup | slow |    3.613 |    3.771 |    0.158 |    6.340 |
+   | div_sync | setup | fast |    4.281 |    4.345 |    0.064 |    5.496 |
+   | div_sync | hold | slow |    0.351 |    0.474 |    0.124 |    0.861 |
+   | div_sync | hold | fast |    0.081 |    0.137 |    0.056 |    0.305 |
+   | reg_inputs | setup | slow |   19.988 |   20.083 |    0.095 |   20.164 |
+   | reg_inputs | setup | fast |   20.578 |   20.614 |    0.036 |   20.658 |
+   | reg_inputs | hold | slow |    0.243 |    0.275 |    0.033 |    0.336 |
+   | reg_inputs | hold | fast |    0.072 |    0.090 |    0.018 |    0.119 |
+   | reg_outputs | setup | slow |   20.297 |   20.295 |   -0.003 |   20.256 |
+   | reg_outputs | setup | fast |   20.679 |   20.678 |   -0.001 |   20.663 |
+   | reg_outputs | hold | slow |    0.465 |    0.469 |    0.003 |    0.451 |
+   | reg_outputs | hold | fast |    0.159 |    0.160 |    0.001 |    0.160 |
+   | scan_inputs | setup | slow |    4.642 |    5.160 |    0.518 |    7.730 |
+   | scan_inputs | setup | fast |    5.920 |    6.308 |    0.388 |    7.458 |
+   | scan_inputs | hold | slow |    0.243 |    0.259 |    0.016 |    0.319 |
+   | scan_inputs | hold | fast |    0.058 |    0.073 |    0.015 |    0.102 |
+   | scan_outputs | setup | slow |    5.858 |    5.863 |    0.005 |    5.986 |
+   | scan_outputs | setup | fast |    6.754 |    6.757 |    0.003 |    6.806 |
+   | scan_outputs | hold | slow |    0.441 |    0.439 |   -0.002 |    0.489 |
+   | scan_outputs | hold | fast |    0.130 |    0.130 |   -0.000 |    0.172 |
+   | resets | setup | slow |    6.690 |    8.928 |    2.238 |    9.965 |
+   | resets | setup | fast |    8.567 |    9.545 |    0.978 |   10.007 |
+
+The differences are those that the check explains line by line, as in views-5: the Liberty's check
+arcs hold the block's delays without derates, which loosens the harness by about 5% of each arc; the
+demapper outputs lose 0.11 to 0.26 ns in the harness, which takes the neighbour's whole clk_half
+arrival as source latency; the resets' 10 ns bound is net of the capture latency in the Liberty.
+Every harness slack is positive at both corners.
