@@ -1,6 +1,6 @@
-======================
+=========================
 Views and their read-back
-======================
+=========================
 
 Run views-1 built the hand-off views with ``make views`` from a copy of the placed database of the
 flow of commit 02f2560 (supplies connected by flow/supplies.tcl first, since the placed database's
