@@ -487,3 +487,14 @@ own-9 read 3.425 ns and 0.734 ns on final-11, the previous pass with the same tr
 The two passes differ from the ECO stage on; why the clock report moved by 0.36 ns between them was
 not looked into. Skew within clk_core is within its limit again; the insertion delay misses by 65 ps
 at the steering's capture registers. That miss was not worked on in this pass.
+
+The clock path to that register on final-13, read with OpenSTA at the slow corner (final_slow.spef,
+func constraints): the repeater chain from the pin reaches its tap at 1.19 ns; five balancing cells
+then stand between the tap and the gate of g_core_gate[5] (an sg13g2_dlygate4sd2_1, an
+sg13g2_dlygate4sd1_1 and three sg13g2_buf_2, 0.86 ns together); the gate's output reaches 2.26 ns, its
+strong buffer 2.50 ns, and the leaf adds a first-level sg13g2_buf_16 (0.31 ns), a leaf balancing
+sg13g2_buf_2 (clock_balance_29430370, 0.125 ns) and the sg13g2_buf_8 that drives the register
+(0.13 ns), 3.065 ns in all. The balancing that delays this branch to meet the transform engine's
+deeper branches therefore also sets the latest arrival. Taking a balancing stage off the latest leaves
+would bring them earlier at the cost of skew against the engine's registers; this was not tried, and
+it needs the routed database's extraction to judge.
