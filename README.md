@@ -100,7 +100,7 @@ off.
 |---|---|
 | `make ci` | the test command: the lock, design, bench, coverage and mutation checks of `signoff`, the model's self-check, the flow through placement, `signoff run --early` on the placed database and the floorplan and chain check |
 | `make synth`, `floorplan`, `scan`, `pdn`, `place`, `cts`, `grt`, `route`, `final`, `gds` | the flow up to each stage; a stage is redone only when the content of its inputs changes |
-| `make eco`, `make eco2`, `make antenna` | the ECO stage's two rounds on the routed database, then antenna rounds until OpenROAD's check finds none; `final` takes its views from the last |
+| `make eco`, `make eco2`, `make hold`, `make antenna` | the ECO stage's two rounds on the routed database, then hold in func at the fast corner alone as the sign-off times it, then antenna rounds until OpenROAD's check finds none; `final` takes its views from the last |
 | `make views` | the views for chip integration (GDS, abstract, netlists, Liberty, parasitics and the clocks' mean arrivals at three corners, constraints of both modes) in `build/tetbury_ce/views`, from the final database and GDS |
 | `make signoff` | every stage to GDS and the views, then the whole `signoff` run and the project's own checks side by side, each run even when another fails (`SIGNOFF_JOBS` sets the command's parallel checks, 6 by default) |
 | `make release` | every stage to GDS and the views, then `signoff run --release`, whose bars leave nothing open |
