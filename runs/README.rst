@@ -1009,3 +1009,13 @@ are beside this file. layout.png is the routed picture of final-13, after the EC
      -
      - views check passes; scan shift passes (8 chains, 18,252 flops), reset check passes, idle power 4.18% passes, floorplan check passes; clock report fails on clk_core's insertion, 3.065 ns against 3.0 ns (skew within clk_core 0.404 ns, clk_half 2.809 ns, clk_qtr 2.725 ns, crossing skew 0.438 ns pass)
      - clock_tree_designed.rst
+   * - signoff-11, release-1
+     - final-13, commit bd57c0c
+     - ``make signoff`` with ``--record`` (-j 6) and ``make release`` (-j 6) side by side; after 50 minutes the kernel's out-of-memory killer stopped both (the sign-off's main process of the first held 15 GB), so neither reached a verdict
+     - slack passes (signoff-11)
+     -
+     - passes (signoff-11)
+     -
+     -
+     - checks that finished in signoff-11: lock, design, size, structure, bench, equiv, antenna, placement, crossings, coverage, gatesim (24 of 24), parasitics, electrical, corners and slack (42 of 42) pass; release-1 had passed the same up to gatesim, and grid; the own checks of ``make signoff`` (own-10) finished
+     -

@@ -119,6 +119,8 @@ The project's own checks, each of which fails when it can't run:
 | `scripts/check_floorplan.tcl` | utilization, aspect ratio, macro places and keep-outs, pin sides and layers, scan flops and chains |
 | `scripts/views_check.py BUILD OUT` | reads every view back: the GDS in KLayout, the abstract and each corner's Liberty in a chip-level harness against the block's own port timing, both netlists and each SPEF in OpenSTA, and the constraints on the abstract |
 
+`make signoff` and `make release` must run one at a time: side by side on a 47 GB machine the out-of-memory killer stopped both (runs signoff-11 and release-1).
+
 Build results go to `build/`, which is not committed. OpenROAD reads a stage's script while the stage runs, so
 a script must not be edited until its stage has finished.
 
