@@ -1019,3 +1019,13 @@ are beside this file. layout.png is the routed picture of final-13, after the EC
      -
      - checks that finished in signoff-11: lock, design, size, structure, bench, equiv, antenna, placement, crossings, coverage, gatesim (24 of 24), parasitics, electrical, corners and slack (42 of 42) pass; release-1 had passed the same up to gatesim, and grid; the own checks of ``make signoff`` (own-10) finished
      -
+   * - signoff-12
+     - final-13, commit bd57c0c
+     - the checks that signoff-11 had not finished, but the mutants: drc, lvs, routing, ir, power, grid, macros, clocks, sdc, constrained, exceptions, goals, levels, faults and record (-j 10, 34 minutes, alone)
+     -
+     -
+     -
+     -
+     - DRC passes
+     - every check passes but goals, which this partial run could not judge (its figures, the frame cycles and the die area, come from the bench and placement checks, not in this run); IR drop 0.047% VDD, 0.042% VSS; power 102.0 mW; record 7 of 7; levels and faults not applicable
+     - signoff_whole.rst

@@ -189,3 +189,44 @@ fanout buffers. The ECO stage now does both (commit 6457293). It has not run in 
 The own checks on final-9 passed: scan shift through the eight chains (18,254 flops), the reset check
 on the RTL of commit 9ee9809, and idle power at 4.13% of the workload (own-8). The clock report
 (own-7) fails on clk_core's insertion delay alone, 3.20 ns.
+
+signoff-11 and signoff-12 on final-13
+=====================================
+
+``make signoff`` (with ``--record``) and ``make release`` were started side by side on final-13, each
+at -j 6. After 50 minutes the kernel's out-of-memory killer stopped the sign-off's main process of
+the first (15 GB resident) and then the second, so neither reached a verdict:
+
+.. code-block:: text
+
+   Out of memory: Killed process 17771 (python3) total-vm:19593580kB, anon-rss:15357220kB
+
+The checks that had finished in signoff-11 all passed: lock, design, size, structure, bench, equiv,
+antenna, placement, crossings, coverage, gatesim (24 of 24), parasitics, electrical, corners and
+slack (42 of 42). The own checks of ``make signoff`` finished (own-10). signoff-12 then ran the
+remaining checks but the mutants, alone at -j 10, in 34 minutes:
+
+.. code-block:: text
+
+   PASS  grid         7 of 7 items passed, 637 s
+   PASS  power        4 of 4 items passed, 952 s
+   PASS  exceptions   3 of 3 items passed, 1245 s
+   PASS  constrained  19 of 19 items passed, 1245 s
+   PASS  clocks       22 of 22 items passed, 1245 s
+   PASS  sdc          23 of 23 items passed, 1246 s
+   PASS  macros       15 of 15 items passed, 1248 s
+   PASS  lvs          12 of 12 items passed, 1765 s
+   PASS  ir           2 of 2 items passed, 1893 s
+   PASS  drc          3 of 3 items passed, 1959 s
+   PASS  routing      6 of 6 items passed, 2034 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       7 of 7 items passed, 0 s
+   ERROR goals        0 of 2 items passed, 0 s
+         error bench_frame_cycles: this run measured no figure bench_frame_cycles; ...
+         error die_area_um2: this run measured no figure die_area_um2; ...
+
+The goals check fails in a partial run that leaves out the checks measuring its figures; it was not
+judged on this pass. The mutants were not rerun on final-13: mutants-4, the same day on the same RTL
+and bench, read 25 of 30. IR drop is 0.047% on VDD (0.558 mV) and 0.042% on VSS (0.50 mV), power
+102.0 mW. No single run gives this pass's verdict; the next whole run must run alone.

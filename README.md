@@ -17,20 +17,23 @@ The figures below come from the latest pass of the flow, on the RTL of commit 9e
 empty build folder on one machine at 8 threads: place-10 to route-11 with the stage inputs of commit
 c2fedb7, the ECO's two rounds eco-18 and eco-19 with those of commit d090bc2, and the hold and
 antenna stages (hold-1, antenna-2) and final-13 with those of commit 4b5e805; the flow has not
-changed since. That pass was judged by the sign-off's slack, clocks, antenna and electrical checks
-(signoff-10b), the views' read-back (views-6) and the own checks (own-10). Rows that name signoff-9
-were not measured on this pass: signoff-9 judged final-11, the previous pass on the same RTL.
-runs/README.rst lists every run.
+changed since. No single whole sign-off run reached its verdict on this pass: signoff-11 (`make
+signoff`) was stopped by the out-of-memory killer after 50 minutes, beside the release run, and
+signoff-12 then ran every check that it had not finished but the mutants. Between them every check
+of the sign-off passed on final-13 except two: mutants, open at 25 of 30 (mutants-4 on the same RTL),
+and goals, which was not judged, since signoff-11 stopped before it and signoff-12's partial run
+measured neither of its figures (the frame cycles and the die area). The views' read-back (views-6)
+and the own checks (own-10) ran with signoff-11. runs/README.rst lists every run.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Frame with one refinement, sample 254 of the next header to the last soft symbol | at most 52,000 core cycles | 48,650 | signoff-9 |
-| Bit-exact output against the reference model | every soft symbol and channel state | every bench run and case passes | signoff-9, ci-11 |
-| Gate-level simulation, zero delay | every run on both netlists | 24 of 24 | signoff-9 |
-| Coverage of the RTL | 90% of lines and branches | 95.47% of lines, 90.39% of branches | signoff-9 |
+| Frame with one refinement, sample 254 of the next header to the last soft symbol | at most 52,000 core cycles | 48,650 (the RTL is unchanged since) | signoff-9 |
+| Bit-exact output against the reference model | every soft symbol and channel state | every bench run and case passes | signoff-11, ci-11 |
+| Gate-level simulation, zero delay | every run on both netlists | 24 of 24 | signoff-11 |
+| Coverage of the RTL | 90% of lines and branches | passes (signoff-11); 95.47% of lines, 90.39% of branches on the same RTL and bench (signoff-9) | signoff-11, signoff-9 |
 | Mutants caught | 85% of 30, 70% of 20 | 25 of 30; control logic 14 of 20, passes | mutants-4, ci-11 |
-| Setup, extracted | 0 ns or more | +0.110 ns at the slow corner | signoff-10b |
-| Hold, extracted | 0 ns or more | passes at every corner in both modes, worst +0.043 ns | signoff-10b |
+| Setup, extracted | 0 ns or more | +0.110 ns at the slow corner | signoff-10b, signoff-11 |
+| Hold, extracted | 0 ns or more | passes at every corner in both modes, worst +0.043 ns | signoff-10b, signoff-11 |
 | Slew, capacitance and fanout limits | none over | passes | signoff-10b |
 | Insertion delay, clk_core | at most 3.0 ns | 3.065 ns, at the memory steering's capture registers | own-10 |
 | Insertion delay, clk_half and clk_qtr, from the clk_core pin | at most 3.6 ns | 2.809 and 2.725 ns | own-10 |
@@ -38,18 +41,18 @@ runs/README.rst lists every run.
 | Skew within clk_half and clk_qtr | at most 0.5 ns | 0.134 and 0.167 ns | own-10 |
 | Skew between core and divided arrivals at the crossing register pairs | at most 0.6 ns | 0.438 ns | own-10 |
 | Clock slew, port skew | 150 ps at the typical corner; registers on port paths within 3% of the period of their mean (1.2 ns in shift) | passes; in shift 0.557 ns at the slow corner | signoff-10b |
-| Detailed routing, Metal2 to Metal5 | no violation, no open net | 0 violations; no open net, the routing check passes | signoff-9 |
-| LVS | no mismatch | passes | signoff-9 |
+| Detailed routing, Metal2 to Metal5 | no violation, no open net | 0 violations; no open net, the routing check passes | signoff-12 |
+| LVS | no mismatch | passes | signoff-12 |
 | Antennas | none | none | signoff-10b |
-| DRC | no marker | passes (main rules; the kit's extra rules left out as at a release) | signoff-9 |
+| DRC | no marker | passes (main rules; the kit's extra rules left out as at a release) | signoff-12 |
 | Scan chains | eight, none ending on a synchronizer's first stage | eight, shift simulation passes on the final netlist | own-10 |
 | Control outputs known after reset, four-state simulation of the RTL | no X or Z | dmp_valid, dmp_first, reg_ack known | own-10 |
 | Utilization at the floorplan, aspect ratio | 52%, 1.4:1 | 51.97%, 1.399 | own-10 |
 | Cells | setting 235,000 (twice the measured size); the size check allows 352,500 | 117,500 with buffers and ties aside, passes | signoff-7 |
-| Outline | frozen at the die of final-6, at most 8,370,000 um2 | 3,408.96 x 2,453.22 um (8,362,929 um2), passes | signoff-9 |
+| Outline | frozen at the die of final-6, at most 8,370,000 um2 | 3,408.96 x 2,453.22 um (8,362,929 um2); the goal was not judged on this pass | signoff-9, views-6 |
 | Idle power, standard cells, extracted | at most 15% of full load | 4.18%, at most 8.67% with the workload's propagated activity held still | own-10 |
-| Static IR drop | at most 3% per rail | 0.045% on VDD (0.539 mV), 0.062% on VSS (0.749 mV), fed only where the chip's TopMetal2 straps (150 um pitch) cross the TopMetal1 stripes | signoff-9 |
-| Power, workload run, all cells and macros | none stated | 102.8 mW | signoff-9 |
+| Static IR drop | at most 3% per rail | 0.047% on VDD (0.558 mV), 0.042% on VSS (0.50 mV), fed only where the chip's TopMetal2 straps (150 um pitch) cross the TopMetal1 stripes | signoff-12 |
+| Power, workload run, all cells and macros | none stated | 102.0 mW | signoff-12 |
 | Hand-off views read back | every view | passes; the chip harness, clocked at the block's mean arrivals, meets every port budget at the slow and fast corners | views-6 |
 
 ## Status
@@ -73,9 +76,9 @@ repair at global route, antenna diodes at the macros, routing and fill, an incre
 two rounds on the routed database that keeps every untouched wire, a hold stage at the fast corner
 alone and an antenna stage; the hand-off views (`make views`) with the clocks' mean arrivals for the
 chip's tree, and their read-back check; `make signoff`; the project's own checks; and `make ci`,
-which runs the function checks beside the flow through placement. On final-13 setup, hold, slew and
-capacitance, antennas, clock slew and port skew in both modes pass (signoff-10b), and so do the own
-checks but the clock report's insertion delay (own-10).
+which runs the function checks beside the flow through placement. On final-13 every sign-off check passes but the
+mutants (signoff-11 and signoff-12 together; goals not judged), and so do the own checks but the
+clock report's insertion delay (own-10).
 
 Open, each with its figure in signoff/pending:
 
@@ -86,8 +89,10 @@ Open, each with its figure in signoff/pending:
 * The whole-design mutant draw at 25 of 30: the five survivors break rules that the specification
   now states, but the sign-off's design check refuses a bench that reaches inside the design, and the
   ports can't show them (runs/mutants.rst).
-* Release 1.0 has not been made: the whole sign-off run on this pass (`make signoff`, signoff-11)
-  and the release run have not finished.
+* Release 1.0 has not been made: no whole `make signoff` has reached its verdict on one commit. On
+  this pass the whole run and the release run, started side by side, were stopped by the
+  out-of-memory killer. The flow from an empty build folder to GDS now takes about three hours at 8
+  threads (the ECO's two rounds about an hour), and a whole sign-off run about 95 minutes alone.
 
 ## Use
 
