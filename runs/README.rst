@@ -1029,3 +1029,13 @@ are beside this file. layout.png is the routed picture of final-13, after the EC
      - DRC passes
      - every check passes but goals, which this partial run could not judge (its figures, the frame cycles and the die area, come from the bench and placement checks, not in this run); IR drop 0.047% VDD, 0.042% VSS; power 102.0 mW; record 7 of 7; levels and faults not applicable
      - signoff_whole.rst
+   * - signoff-13
+     - final-13, commit bd57c0c
+     - bench, placement and goals (-j 6, 2 minutes), for the goals that signoff-12 could not judge
+     -
+     -
+     -
+     -
+     -
+     - bench, placement and goals pass: frame cycles 48,650, die 8,362,900 um2
+     - signoff_whole.rst

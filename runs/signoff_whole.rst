@@ -226,7 +226,8 @@ remaining checks but the mutants, alone at -j 10, in 34 minutes:
          error bench_frame_cycles: this run measured no figure bench_frame_cycles; ...
          error die_area_um2: this run measured no figure die_area_um2; ...
 
-The goals check fails in a partial run that leaves out the checks measuring its figures; it was not
-judged on this pass. The mutants were not rerun on final-13: mutants-4, the same day on the same RTL
+The goals check fails in a partial run that leaves out the checks measuring its figures. signoff-13
+ran it with those checks (bench, placement and goals, 2 minutes): all three pass, with the frame at
+48,650 core cycles and the die at 8,362,900 um2. The mutants were not rerun on final-13: mutants-4, the same day on the same RTL
 and bench, read 25 of 30. IR drop is 0.047% on VDD (0.558 mV) and 0.042% on VSS (0.50 mV), power
 102.0 mW. No single run gives this pass's verdict; the next whole run must run alone.

@@ -19,15 +19,14 @@ c2fedb7, the ECO's two rounds eco-18 and eco-19 with those of commit d090bc2, an
 antenna stages (hold-1, antenna-2) and final-13 with those of commit 4b5e805; the flow has not
 changed since. No single whole sign-off run reached its verdict on this pass: signoff-11 (`make
 signoff`) was stopped by the out-of-memory killer after 50 minutes, beside the release run, and
-signoff-12 then ran every check that it had not finished but the mutants. Between them every check
-of the sign-off passed on final-13 except two: mutants, open at 25 of 30 (mutants-4 on the same RTL),
-and goals, which was not judged, since signoff-11 stopped before it and signoff-12's partial run
-measured neither of its figures (the frame cycles and the die area). The views' read-back (views-6)
+signoff-12 then ran every check that it had not finished but the mutants, and signoff-13 the goals
+with the bench and placement checks that measure their figures. Between them every check of the
+sign-off passed on final-13 but the mutants, open at 25 of 30 (mutants-4 on the same RTL). The views' read-back (views-6)
 and the own checks (own-10) ran with signoff-11. runs/README.rst lists every run.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Frame with one refinement, sample 254 of the next header to the last soft symbol | at most 52,000 core cycles | 48,650 (the RTL is unchanged since) | signoff-9 |
+| Frame with one refinement, sample 254 of the next header to the last soft symbol | at most 52,000 core cycles | 48,650 | signoff-13 |
 | Bit-exact output against the reference model | every soft symbol and channel state | every bench run and case passes | signoff-11, ci-11 |
 | Gate-level simulation, zero delay | every run on both netlists | 24 of 24 | signoff-11 |
 | Coverage of the RTL | 90% of lines and branches | passes (signoff-11); 95.47% of lines, 90.39% of branches on the same RTL and bench (signoff-9) | signoff-11, signoff-9 |
@@ -49,7 +48,7 @@ and the own checks (own-10) ran with signoff-11. runs/README.rst lists every run
 | Control outputs known after reset, four-state simulation of the RTL | no X or Z | dmp_valid, dmp_first, reg_ack known | own-10 |
 | Utilization at the floorplan, aspect ratio | 52%, 1.4:1 | 51.97%, 1.399 | own-10 |
 | Cells | setting 235,000 (twice the measured size); the size check allows 352,500 | 117,500 with buffers and ties aside, passes | signoff-7 |
-| Outline | frozen at the die of final-6, at most 8,370,000 um2 | 3,408.96 x 2,453.22 um (8,362,929 um2); the goal was not judged on this pass | signoff-9, views-6 |
+| Outline | frozen at the die of final-6, at most 8,370,000 um2 | 3,408.96 x 2,453.22 um (8,362,929 um2), passes | signoff-13, views-6 |
 | Idle power, standard cells, extracted | at most 15% of full load | 4.18%, at most 8.67% with the workload's propagated activity held still | own-10 |
 | Static IR drop | at most 3% per rail | 0.047% on VDD (0.558 mV), 0.042% on VSS (0.50 mV), fed only where the chip's TopMetal2 straps (150 um pitch) cross the TopMetal1 stripes | signoff-12 |
 | Power, workload run, all cells and macros | none stated | 102.0 mW | signoff-12 |
@@ -77,7 +76,7 @@ two rounds on the routed database that keeps every untouched wire, a hold stage 
 alone and an antenna stage; the hand-off views (`make views`) with the clocks' mean arrivals for the
 chip's tree, and their read-back check; `make signoff`; the project's own checks; and `make ci`,
 which runs the function checks beside the flow through placement. On final-13 every sign-off check passes but the
-mutants (signoff-11 and signoff-12 together; goals not judged), and so do the own checks but the
+mutants (signoff-11, signoff-12 and signoff-13 together), and so do the own checks but the
 clock report's insertion delay (own-10).
 
 Open, each with its figure in signoff/pending:
