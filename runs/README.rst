@@ -1039,3 +1039,13 @@ are beside this file. layout.png is the routed picture of final-13, after the EC
      -
      - bench, placement and goals pass: frame cycles 48,650, die 8,362,900 um2
      - signoff_whole.rst
+   * - signoff-14
+     - final-13, commit 0fbdca4 (the sign-off configuration of bd57c0c)
+     - the rtl check alone (-j 8, 12 minutes), which signoff-11 had not finished and signoff-12 left out
+     -
+     -
+     -
+     -
+     -
+     - rtl passes, 6 of 6 (compared with scan_en and test_mode at 0; scan_out not compared)
+     - signoff_whole.rst

@@ -228,6 +228,8 @@ remaining checks but the mutants, alone at -j 10, in 34 minutes:
 
 The goals check fails in a partial run that leaves out the checks measuring its figures. signoff-13
 ran it with those checks (bench, placement and goals, 2 minutes): all three pass, with the frame at
-48,650 core cycles and the die at 8,362,900 um2. The mutants were not rerun on final-13: mutants-4, the same day on the same RTL
+48,650 core cycles and the die at 8,362,900 um2. signoff-11 had not finished the rtl check either, and
+signoff-12 left it out; signoff-14 ran it alone (12 minutes): it passes, 6 of 6 items, compared with
+scan_en and test_mode at 0 and the scan outputs left out, as the check notes. The mutants were not rerun on final-13: mutants-4, the same day on the same RTL
 and bench, read 25 of 30. IR drop is 0.047% on VDD (0.558 mV) and 0.042% on VSS (0.50 mV), power
 102.0 mW. No single run gives this pass's verdict; the next whole run must run alone.

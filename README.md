@@ -19,9 +19,11 @@ c2fedb7, the ECO's two rounds eco-18 and eco-19 with those of commit d090bc2, an
 antenna stages (hold-1, antenna-2) and final-13 with those of commit 4b5e805; the flow has not
 changed since. No single whole sign-off run reached its verdict on this pass: signoff-11 (`make
 signoff`) was stopped by the out-of-memory killer after 50 minutes, beside the release run, and
-signoff-12 then ran every check that it had not finished but the mutants, and signoff-13 the goals
-with the bench and placement checks that measure their figures. Between them every check of the
-sign-off passed on final-13 but the mutants, open at 25 of 30 (mutants-4 on the same RTL). The views' read-back (views-6)
+signoff-12 then ran every check that it had not finished but the mutants and the rtl check,
+signoff-13 the goals with the bench and placement checks that measure their figures, and signoff-14
+the rtl check. Between them every check of the sign-off passed on final-13 but the mutants, open at
+25 of 30 (mutants-4 on the same RTL). These runs used the sign-off configuration of commit bd57c0c;
+later commits changed only the pending list's clock_tree row, which is the own clock report's. The views' read-back (views-6)
 and the own checks (own-10) ran with signoff-11. runs/README.rst lists every run.
 
 | Target | Limit | Result | Run |
@@ -76,7 +78,7 @@ two rounds on the routed database that keeps every untouched wire, a hold stage 
 alone and an antenna stage; the hand-off views (`make views`) with the clocks' mean arrivals for the
 chip's tree, and their read-back check; `make signoff`; the project's own checks; and `make ci`,
 which runs the function checks beside the flow through placement. On final-13 every sign-off check passes but the
-mutants (signoff-11, signoff-12 and signoff-13 together), and so do the own checks but the
+mutants (signoff-11 to signoff-14 together), and so do the own checks but the
 clock report's insertion delay (own-10).
 
 Open, each with its figure in signoff/pending:
