@@ -1049,3 +1049,13 @@ are beside this file. layout.png is the routed picture of final-13, after the EC
      -
      - rtl passes, 6 of 6 (compared with scan_en and test_mode at 0; scan_out not compared)
      - signoff_whole.rst
+   * - ci-12
+     - 0fbdca4, clean clone
+     - .ci/run: function checks, model, flow through placement, early check, floorplan and chain check
+     -
+     -
+     -
+     -
+     -
+     - rc 0 in about 17 minutes (beside signoff-14)
+     -
