@@ -989,8 +989,8 @@ are beside this file. layout.png is the routed picture of final-13, after the EC
      -
      - no error, in 16 min 19 s (beside the hold stage)
      -
-   * - hold-1, antenna-2, final-13, signoff-10b
-     - eco-19, flow of commit 4b5e805
+   * - antenna-1, hold-1, antenna-2, final-13, signoff-10b
+     - eco-19, flow of commit 4b5e805 (antenna-1: the antenna stage of commit 5b9746d on eco-19 directly, 1 net, 1 diode, 0 left; superseded when the hold stage went in ahead of it)
      - hold in func at the fast corner alone: 42 endpoints, 5 hold buffers, 82 nets routed again; antenna stage: 1 net, 1 diode, 0 left after one round; final stage and GDS; then slack, clocks, antenna and electrical with --record (-j 8)
      - +0.110 ns
      -
