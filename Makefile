@@ -106,21 +106,24 @@ ECO_ROUND = $(OPENROAD) flow/eco_extract.tcl 2>&1 | tee $(@D)/eco_extract.log; \
 	$(OPENROAD) flow/eco_shift.tcl 2>&1 | tee $(@D)/eco_shift.log; \
 	$(OPENROAD) flow/eco.tcl 2>&1 | tee $(@D)/eco.log
 
-$(BUILD)/eco/eco.odb: export ECO_INPUT = $(abspath $(BUILD))/route/route.odb
-$(BUILD)/eco/eco.odb: export ECO_DIR = $(abspath $(BUILD))/eco
+$(BUILD)/eco/eco.odb: private export ECO_INPUT = $(abspath $(BUILD))/route/route.odb
+$(BUILD)/eco/eco.odb: private export ECO_DIR = $(abspath $(BUILD))/eco
 $(BUILD)/eco/eco.odb: $(BUILD)/eco/inputs.sha
 	set -e; $(ECO_ROUND)
 
-$(BUILD)/eco2/eco.odb: export ECO_INPUT = $(abspath $(BUILD))/eco/eco.odb
-$(BUILD)/eco2/eco.odb: export ECO_DIR = $(abspath $(BUILD))/eco2
+$(BUILD)/eco2/eco.odb: private export ECO_INPUT = $(abspath $(BUILD))/eco/eco.odb
+$(BUILD)/eco2/eco.odb: private export ECO_DIR = $(abspath $(BUILD))/eco2
 $(BUILD)/eco2/eco.odb: $(BUILD)/eco2/inputs.sha
 	set -e; $(ECO_ROUND)
 
 # hold in func at the fast corner alone, as the sign-off times it, on the second round's database:
-# extraction in a session of its own, then the repair, which routes again only the changed nets
-$(BUILD)/hold/hold.odb: export ECO_INPUT = $(abspath $(BUILD))/eco2/eco.odb
-$(BUILD)/hold/hold.odb: export ECO_DIR = $(abspath $(BUILD))/hold
-$(BUILD)/hold/hold.odb: export CORNERS = fast
+# extraction in a session of its own, then the repair, which routes again only the changed nets.
+# A stage's own variables are private: a target-specific variable is otherwise inherited by every
+# prerequisite that make builds for it, and a build from an empty folder then ran placement and the
+# ECO rounds with the hold stage's fast corner alone.
+$(BUILD)/hold/hold.odb: private export ECO_INPUT = $(abspath $(BUILD))/eco2/eco.odb
+$(BUILD)/hold/hold.odb: private export ECO_DIR = $(abspath $(BUILD))/hold
+$(BUILD)/hold/hold.odb: private export CORNERS = fast
 $(BUILD)/hold/hold.odb: $(BUILD)/hold/inputs.sha
 	set -e; $(OPENROAD) flow/eco_extract.tcl 2>&1 | tee $(@D)/eco_extract.log; \
 	$(OPENROAD) flow/hold.tcl 2>&1 | tee $(@D)/hold.log
