@@ -1059,3 +1059,13 @@ are beside this file. layout.png is the routed picture of final-13, after the EC
      -
      - rc 0 in about 17 minutes (beside signoff-14)
      -
+   * - signoff-15
+     - commit 0dbea1c, clean clone, empty build folder
+     - ``make signoff`` with ``--record``: synthesis, floorplan, scan and supplies rebuilt byte for byte as in the build of final-13; placement stopped at its first report with ``[ERROR STA-0134] slow is not the name of a scene``, 9 minutes in
+     -
+     -
+     -
+     -
+     -
+     - the hold stage's ``CORNERS = fast`` was a target-specific variable, which make also gives to every prerequisite that it builds for that target, so from an empty folder placement (and the ECO rounds after it) would have run with the fast corner alone; the build of final-13 had its earlier stages from before the hold stage existed. Commit 6228c20 makes the stage variables private
+     -
