@@ -1069,3 +1069,13 @@ are beside this file. layout.png is the routed picture of final-13, after the EC
      -
      - the hold stage's ``CORNERS = fast`` was a target-specific variable, which make also gives to every prerequisite that it builds for that target, so from an empty folder placement (and the ECO rounds after it) would have run with the fast corner alone; the build of final-13 had its earlier stages from before the hold stage existed. Commit 6228c20 makes the stage variables private
      -
+   * - release-2
+     - final-13 in the build folder of the flow of commit 4b5e805, started from commit 0dbea1c
+     - ``make release`` (``signoff run --release``, -j 6), alone beside the flow of signoff-16, 51 minutes; nothing was rebuilt
+     - +0.110 ns
+     -
+     - +0.043 ns (shift), +0.043 ns (func)
+     -
+     - passes (main rules; the kit's extra rules are left out at a release of over 10,000 cells; density not checked)
+     - SIGNOFF FAIL: 29 checks pass, the mutants fail (25 of 30, 83% against 85%); frozen, rebuilt, levels and faults not applicable. The first run on final-13 to reach a verdict with every check in one run
+     - release.rst
