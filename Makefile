@@ -13,7 +13,7 @@ ORFS = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk PROJECT=$(
 	NUM_CORES=$(THREADS) WORK_HOME=$(abspath $(BUILD))/orfs RESULTS_DIR=$(abspath $(BUILD))/synth \
 	LOG_DIR=$(abspath $(BUILD))/synth/logs REPORTS_DIR=$(abspath $(BUILD))/synth/reports OBJECTS_DIR=$(abspath $(BUILD))/synth/objects
 
-.PHONY: synth floorplan scan pdn place cts grt route eco eco2 hold antenna final gds views signoff signoff-command release ci ci-function ci-layout clean FORCE
+.PHONY: synth floorplan scan pdn place cts grt route eco clock_eco eco2 hold antenna final gds views signoff signoff-command release ci ci-function ci-layout clean FORCE
 .DELETE_ON_ERROR:
 
 synth: $(BUILD)/synth/1_synth.odb
@@ -25,6 +25,7 @@ cts: $(BUILD)/cts/cts.odb
 grt: $(BUILD)/grt/grt.odb
 route: $(BUILD)/route/route.odb
 eco: $(BUILD)/eco/eco.odb
+clock_eco: $(BUILD)/clock_eco/clock_eco.odb
 eco2: $(BUILD)/eco2/eco.odb
 hold: $(BUILD)/hold/hold.odb
 antenna: $(BUILD)/antenna/antenna.odb
@@ -43,7 +44,8 @@ INPUTS_grt = flow/grt.tcl flow/session.tcl flow/supplies.tcl flow/corners.tcl fl
 INPUTS_route = flow/route.tcl flow/supplies.tcl $(BUILD)/grt/grt.odb
 ECO_SCRIPTS = flow/eco.tcl flow/eco_shift.tcl flow/eco_extract.tcl flow/eco_cells.tcl flow/session.tcl flow/extract.tcl flow/supplies.tcl flow/corners.tcl flow/slack_log.tcl flow/config.mk $(SDC)
 INPUTS_eco = $(ECO_SCRIPTS) $(BUILD)/route/route.odb
-INPUTS_eco2 = $(ECO_SCRIPTS) $(BUILD)/eco/eco.odb
+INPUTS_clock_eco = flow/clock_eco.tcl flow/eco_extract.tcl flow/eco_cells.tcl flow/session.tcl flow/extract.tcl flow/supplies.tcl flow/corners.tcl flow/config.mk $(SDC) $(BUILD)/eco/eco.odb
+INPUTS_eco2 = $(ECO_SCRIPTS) $(BUILD)/clock_eco/clock_eco.odb
 INPUTS_hold = flow/hold.tcl flow/eco_extract.tcl flow/eco_cells.tcl flow/session.tcl flow/extract.tcl flow/supplies.tcl flow/corners.tcl flow/config.mk $(SDC) $(BUILD)/eco2/eco.odb
 INPUTS_antenna = flow/antenna.tcl flow/eco_cells.tcl flow/supplies.tcl $(BUILD)/hold/hold.odb
 INPUTS_final = flow/final.tcl flow/extract.tcl flow/corners.tcl flow/slack_log.tcl flow/config.mk $(SDC) $(BUILD)/antenna/antenna.odb
@@ -56,7 +58,8 @@ $(BUILD)/cts/inputs.sha: $(BUILD)/place/place.odb
 $(BUILD)/grt/inputs.sha: $(BUILD)/cts/cts.odb
 $(BUILD)/route/inputs.sha: $(BUILD)/grt/grt.odb
 $(BUILD)/eco/inputs.sha: $(BUILD)/route/route.odb
-$(BUILD)/eco2/inputs.sha: $(BUILD)/eco/eco.odb
+$(BUILD)/clock_eco/inputs.sha: $(BUILD)/eco/eco.odb
+$(BUILD)/eco2/inputs.sha: $(BUILD)/clock_eco/clock_eco.odb
 $(BUILD)/hold/inputs.sha: $(BUILD)/eco2/eco.odb
 $(BUILD)/antenna/inputs.sha: $(BUILD)/hold/hold.odb
 $(BUILD)/final/inputs.sha: $(BUILD)/antenna/antenna.odb
@@ -111,7 +114,16 @@ $(BUILD)/eco/eco.odb: private export ECO_DIR = $(abspath $(BUILD))/eco
 $(BUILD)/eco/eco.odb: $(BUILD)/eco/inputs.sha
 	set -e; $(ECO_ROUND)
 
-$(BUILD)/eco2/eco.odb: private export ECO_INPUT = $(abspath $(BUILD))/eco/eco.odb
+# clk_core's insertion delay on the first round's database, at the slow corner alone: balancing cells
+# taken out of the branches later than the target, before the second round repairs on the result
+$(BUILD)/clock_eco/clock_eco.odb: private export ECO_INPUT = $(abspath $(BUILD))/eco/eco.odb
+$(BUILD)/clock_eco/clock_eco.odb: private export ECO_DIR = $(abspath $(BUILD))/clock_eco
+$(BUILD)/clock_eco/clock_eco.odb: private export CORNERS = slow
+$(BUILD)/clock_eco/clock_eco.odb: $(BUILD)/clock_eco/inputs.sha
+	set -e; $(OPENROAD) flow/eco_extract.tcl 2>&1 | tee $(@D)/eco_extract.log; \
+	$(OPENROAD) flow/clock_eco.tcl 2>&1 | tee $(@D)/clock_eco_run.log
+
+$(BUILD)/eco2/eco.odb: private export ECO_INPUT = $(abspath $(BUILD))/clock_eco/clock_eco.odb
 $(BUILD)/eco2/eco.odb: private export ECO_DIR = $(abspath $(BUILD))/eco2
 $(BUILD)/eco2/eco.odb: $(BUILD)/eco2/inputs.sha
 	set -e; $(ECO_ROUND)

@@ -609,8 +609,13 @@ resized cells are legalized, and only the nets that a repair changed lose their 
 again; the clock nets and every other wire stay as routed. A new net is sized on an estimate that
 misses its route's detours, so the slew target keeps a margin of 30%, the capacitance target 20% and
 the setup repair 0.2 ns. Each round ends with an antenna repair on the routed wires, with a ratio
-margin of 30%, and routes again where it placed a diode. The second round repairs the first round's
-new cells on the wires that it routed. An antenna stage then repeats the antenna round until
+margin of 30%, and routes again where it placed a diode. Between the two rounds a clock ECO holds
+clk_core's insertion delay under its limit: on the first round's database, extracted at the slow
+corner, a root gate's branch whose latest sink arrives after 2.95 ns (the 3.0 ns limit less 50 ps for
+the later rounds) loses balancing cells between its tap and its gate, nearest the gate first, as long
+as its earliest sink stays no earlier than the domain's earliest, so that the skew within clk_core
+does not grow; only the changed clock nets are routed again. The second round repairs the first
+round's new cells on the wires that it routed, and setup and hold on the changed clock arrivals. An antenna stage then repeats the antenna round until
 OpenROAD's check finds no violation, at most three times, and the final views and both corners'
 extractions come from its database.
 

@@ -1079,3 +1079,63 @@ are beside this file. layout.png is the routed picture of final-13, after the EC
      - passes (main rules; the kit's extra rules are left out at a release of over 10,000 cells; density not checked)
      - SIGNOFF FAIL: 29 checks pass, the mutants fail (25 of 30, 83% against 85%); frozen, rebuilt, levels and faults not applicable. The first run on final-13 to reach a verdict with every check in one run
      - release.rst
+   * - clock_eco-1
+     - 9ee9809; eco-18's database (ECO first round of final-13), flow of the working tree after commit 6228c20
+     - clock ECO at the slow corner, 10 minutes: one sg13g2_buf_2 taken out ahead of core gates 5 and 7; 2 clock nets routed again
+     -
+     -
+     -
+     -
+     -
+     -
+     - clock_tree_designed.rst
+   * - final-14
+     - 9ee9809; clock_eco-1, then the second ECO round, the hold and antenna stages
+     - GDS, 58 minutes from the clock ECO beside another flow run; the second round started at +0.124 ns setup, the hold stage buffered 82 nets, the antenna stage placed 1 diode and left none
+     - +0.110 ns
+     - 0
+     - +0.043 ns
+     -
+     -
+     -
+     - clock_tree_designed.rst
+   * - views-7
+     - final-14
+     - ``make views``, 346 s, rc 0
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - own-12
+     - final-14
+     - own clock report alone: insertion clk_core 2.990 ns, clk_half 2.809, clk_qtr 2.725; skew within clk_core 0.330 ns; crossing skew 0.342 ns; passes
+     -
+     -
+     -
+     -
+     -
+     -
+     - clock_tree_designed.rst
+   * - own-13
+     - final-14
+     - every own check (make -k -j 6, 283 s): clock report as own-12, scan shift, reset, idle power 4.18% (at most 8.66%), floorplan and views check pass
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - signoff-17
+     - final-14
+     - ``signoff run --only slack,clocks,electrical,antenna,corners`` (-j 4): SIGNOFF PARTIAL, every item passes; port skew in shift 0.557 ns, clock slew 49 ps
+     - +0.110 ns
+     -
+     - +0.043 ns
+     -
+     -
+     -
+     -

@@ -498,3 +498,43 @@ sg13g2_buf_2 (clock_balance_29430370, 0.125 ns) and the sg13g2_buf_8 that drives
 deeper branches therefore also sets the latest arrival. Taking a balancing stage off the latest leaves
 would bring them earlier at the cost of skew against the engine's registers; this was not tried, and
 it needs the routed database's extraction to judge.
+
+Fourth attempt: a clock ECO between the ECO's rounds
+====================================================
+
+The stage ``clock_eco`` (flow/clock_eco.tcl) runs on the first ECO round's routed database with its
+slow extraction. A root gate's branch whose latest sink arrives after 2.95 ns (the limit less 50 ps
+for the later rounds) loses balancing cells between its tap and its gate, nearest the gate first, as
+long as its earliest sink stays no earlier than the domain's earliest; only the changed clock nets
+are routed again, and the second ECO round then repairs setup and hold on the new arrivals. It was
+run as clock_eco-1 on eco-18's database (the ECO's first round of final-13, the RTL of commit
+9ee9809), in 10 minutes, and took out one sg13g2_buf_2 ahead of each of two gates:
+
+.. code-block:: text
+
+   clk_core: 17650 sinks, earliest 2.660 ns, latest 3.065 ns, target 2.950 ns
+   u_clock_reset/g_core_gate[0].u_gate/u_cell: 13326 sinks, 2.660 to 2.990 ns: expected 2.660 to 2.990 ns
+   u_clock_reset/g_core_gate[5].u_gate/u_cell: 130 sinks, 2.921 to 3.065 ns: take out
+       u_clock_reset/g_core_gate[5].u_gate/clock_balance_94431020, sg13g2_buf_2, 0.118 ns
+   u_clock_reset/g_core_gate[7].u_gate/u_cell: 33 sinks, 2.869 to 3.036 ns: take out
+       u_clock_reset/g_core_gate[7].u_gate/clock_balance_95031026, sg13g2_buf_2, 0.113 ns
+   cells taken out 2, nets routed again 2
+
+Gate 0, the transform engine's branch, is later than the target too, but it has no balancing cell
+ahead of its gate and holds the domain's earliest sink, so it is left as it is. The second round,
+the hold and antenna stages and the final stage followed (final-14, 58 minutes from the clock ECO to
+GDS beside another flow run). The own clock report on final-14 (own-12, the clock report alone):
+
+.. code-block:: text
+
+   insertion clk_core          2.990 ns  3.000 ns  ok    u_transform_engine/cir_read_sample_q[5]$_DFFE_PN0P_/CLK
+   insertion clk_half          2.809 ns  3.600 ns  ok    scan_lockup_6/GATE_N
+   insertion clk_qtr           2.725 ns  3.600 ns  ok    u_frame_writer/fb_data[19]$_DFFE_PN0P_/CLK
+   skew clk_core               0.330 ns  0.500 ns  ok    ... cir_read_sample_q[5] 2.990, ... g_multiplier[11].u_multiplier/b_q[9] 2.660
+   crossing skew               0.342 ns  0.600 ns  ok    clk_qtr u_frame_writer/cir_data[2] 2.598 to clk_core u_cir/u_macro/A_CLK 2.940
+
+The sign-off's slack, clocks, electrical, antenna and corners checks on final-14 (signoff-17, a
+partial run) pass: setup +0.110 ns and hold +0.043 ns, as on final-13; port skew in shift 0.557 ns.
+The latest clk_core sink is now the transform engine's, 10 ps under the limit; that branch's depth is
+the one the library's fanout limit sets, so a later change to its leaves could take the figure over
+the limit again.

@@ -83,10 +83,14 @@ clock report's insertion delay (own-10).
 
 Open, each with its figure in signoff/pending:
 
-* clk_core's insertion delay, 3.065 ns against 3.0 ns, at the memory steering's capture registers
-  (own-10); skew within clk_core is 0.404 ns, within its limit. The transform engine's and the
-  steering's registers sit four buffer levels below a gate three repeaters from the pin, and the
-  library's fanout limit of eight sets that depth (runs/clock_tree_designed.rst).
+* clk_core's insertion delay on final-13: 3.065 ns against 3.0 ns, at the memory steering's capture
+  registers (own-10). The flow now has a clock ECO between the ECO's two rounds (`make clock_eco`,
+  runs/clock_tree_designed.rst), which takes balancing cells out of the branches later than 2.95 ns.
+  On final-14, the same RTL and stages with that ECO, the own clock report passes: 2.990 ns at the
+  transform engine's registers, 10 ps under the limit, skew within clk_core 0.330 ns, crossing skew
+  0.342 ns (own-13, with every other own check passing), and signoff-17's timing, clock, electrical,
+  antenna and corner checks pass with the same slacks as final-13. The pending row is removed; the
+  figures in the table above stay final-13's until a whole run on this flow replaces them.
 * The whole-design mutant draw at 25 of 30: the five survivors break rules that the specification
   now states, but the sign-off's design check refuses a bench that reaches inside the design, and the
   ports can't show them (runs/mutants.rst).
@@ -106,7 +110,7 @@ off.
 |---|---|
 | `make ci` | the test command: the lock, design, bench, coverage and mutation checks of `signoff`, the model's self-check, the flow through placement, `signoff run --early` on the placed database and the floorplan and chain check |
 | `make synth`, `floorplan`, `scan`, `pdn`, `place`, `cts`, `grt`, `route`, `final`, `gds` | the flow up to each stage; a stage is redone only when the content of its inputs changes |
-| `make eco`, `make eco2`, `make hold`, `make antenna` | the ECO stage's two rounds on the routed database, then hold in func at the fast corner alone as the sign-off times it, then antenna rounds until OpenROAD's check finds none; `final` takes its views from the last |
+| `make eco`, `make clock_eco`, `make eco2`, `make hold`, `make antenna` | the ECO stage's two rounds on the routed database with the clock ECO between them (clk_core's insertion delay), then hold in func at the fast corner alone as the sign-off times it, then antenna rounds until OpenROAD's check finds none; `final` takes its views from the last |
 | `make views` | the views for chip integration (GDS, abstract, netlists, Liberty, parasitics and the clocks' mean arrivals at three corners, constraints of both modes) in `build/tetbury_ce/views`, from the final database and GDS |
 | `make signoff` | every stage to GDS and the views, then the whole `signoff` run and the project's own checks side by side, each run even when another fails (`SIGNOFF_JOBS` sets the command's parallel checks, 6 by default) |
 | `make release` | every stage to GDS and the views, then `signoff run --release`, whose bars leave nothing open |
