@@ -1079,6 +1079,16 @@ are beside this file. layout.png is the routed picture of final-13, after the EC
      - passes (main rules; the kit's extra rules are left out at a release of over 10,000 cells; density not checked)
      - SIGNOFF FAIL: 29 checks pass, the mutants fail (25 of 30, 83% against 85%); frozen, rebuilt, levels and faults not applicable. The first run on final-13 to reach a verdict with every check in one run
      - release.rst
+   * - signoff-16
+     - commit 6228c20, clean clone, empty build folder
+     - ``make signoff`` with ``--record``: every stage from synthesis to GDS and the views rebuilt, byte for byte the same databases, netlists, Liberty and abstract as the working build of final-13 (GDS and SPEF differ only in their time stamps; KLayout's layout comparison finds the GDS geometry identical); the sign-off part was stopped when the machine was shut down
+     -
+     -
+     -
+     -
+     -
+     - no verdict
+     - release.rst
    * - clock_eco-1
      - 9ee9809; eco-18's database (ECO first round of final-13), flow of the working tree after commit 6228c20
      - clock ECO at the slow corner, 10 minutes: one sg13g2_buf_2 taken out ahead of core gates 5 and 7; 2 clock nets routed again
