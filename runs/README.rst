@@ -1149,3 +1149,13 @@ are beside this file. layout.png is the routed picture of final-13, after the EC
      -
      -
      -
+   * - ci-13
+     - b12da62, clean clone
+     - .ci/run: function checks, model, flow through placement, early check, floorplan and chain check
+     -
+     -
+     -
+     -
+     -
+     - rc 0 in 961 s, beside the synthesis of signoff-18
+     -
