@@ -76,7 +76,8 @@ are named by their plusargs.
        clk_core and ``div_sync``.
      - interface specification, Clocks; the abstract read at chip level in a harness with the
        neighbours' dividers, clocked at the block's mean arrivals from the latency view, every port
-       budget met at the slow and fast corners (run views-4, on the final views of final-8)
+       budget met at the slow and fast corners (run own-14, the views' read-back in the
+       whole run signoff-18 of release 1.0, on the views of final-16)
    * - R10
      - CONV and T_H share u_cir and u_ch.
      - minor

@@ -3,7 +3,7 @@ Runs
 ====
 
 Each row is one run of the flow or of the sign-off checks. Records of the runs that decided something
-are beside this file. layout.png is the routed picture of final-13, after the ECO's two rounds eco-18 and eco-19 and the hold and antenna stages, on the RTL of commit 9ee9809
+are beside this file. layout.png is the routed picture of final-16, release 1.0's build in run signoff-18 (commit b12da62, the RTL of commit 9ee9809), after the ECO's two rounds with the clock ECO between them and the hold and antenna stages
 (written by flow/final.tcl), scaled to 640 pixels with ImageMagick (``convert final.png -resize 640x -colors 32 PNG8:layout.png``).
 
 .. list-table::
@@ -1159,3 +1159,43 @@ are beside this file. layout.png is the routed picture of final-13, after the EC
      -
      - rc 0 in 961 s, beside the synthesis of signoff-18
      -
+   * - final-16
+     - 9ee9809; commit b12da62, clean clone, empty build folder (run signoff-18)
+     - GDS, 2 h 55 min from an empty build folder at 8 threads: synthesis 4 min, placement 11, clock tree 26, global route 54, detailed route 1 h 18, first ECO round 1 h 50, clock ECO 1 h 59 (the same two balancing cells as clock_eco-1), second round 2 h 30, hold 2 h 42 (82 nets), antenna 2 h 51 (1 diode, 0 left)
+     - see signoff-18
+     -
+     - see signoff-18
+     -
+     -
+     -
+     - release.rst
+   * - views-8
+     - final-16
+     - ``make views`` in signoff-18, 6.5 minutes
+     -
+     -
+     -
+     -
+     -
+     -
+     - views_readback.rst
+   * - own-14
+     - final-16
+     - every own check in signoff-18 beside the sign-off command: clock report (insertion clk_core 2.990 ns, clk_half 2.809, clk_qtr 2.725; skew within clk_core 0.330 ns, clk_half 0.134, clk_qtr 0.169; crossing skew 0.342 ns), scan shift (eight chains, 18,252 flops), reset, idle power 4.18% (at most 8.66%), floorplan and the views' read-back: every one passes
+     -
+     -
+     -
+     -
+     -
+     -
+     - views_readback.rst
+   * - signoff-18
+     - b12da62 (release 1.0), clean clone, empty build folder
+     - ``make signoff`` with ``--record``: every stage from synthesis to GDS (final-16), the views (views-8), then the whole sign-off (-j 6) beside the own checks (own-14); 14,449 s (4 h 01 min), of which 59 minutes for the sign-off part
+     - +0.110 ns
+     - 0
+     - +0.043 ns (func and shift)
+     -
+     - 0 markers (main rules; extra rules left out above 10,000 cells; density not checked)
+     - SIGNOFF OPEN: 27 checks pass, the mutants open (25 of 30; control 14 of 20 passes); lock not applicable in the clone, which had no lock beside it; frozen, rebuilt, levels, faults and record not applicable; every own check passes, make's exit status 0
+     - release.rst

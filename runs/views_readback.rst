@@ -226,3 +226,76 @@ arcs hold the block's delays without derates, which loosens the harness by about
 demapper outputs lose 0.11 to 0.26 ns in the harness, which takes the neighbour's whole clk_half
 arrival as source latency; the resets' 10 ns bound is net of the capture latency in the Liberty.
 Every harness slack is positive at both corners.
+
+
+views-8 on final-16, release 1.0
+================================
+
+The whole run signoff-18 on commit b12da62 built the views from final-16 with ``make views`` and ran
+the read-back (``scripts/views_check.py``) as its own-views part (own-14): it passes. Each view, as it
+was read back:
+
+* GDS, in KLayout: top cell tetbury_ce, extent 3,408.96 x 2,453.22 um, 35 layers, none of them
+  TopVia2 or TopMetal2.
+* LEF and Liberty, in OpenROAD and OpenSTA: the abstract and each corner's Liberty in the chip-level
+  harness, which drives clk_core and ``div_sync``, models the neighbours' divide-by-2 and
+  divide-by-4 dividers, and delivers each clock at the block's mean arrival from the latency view
+  (slow: clk_core 2.556, clk_half 2.529, clk_qtr 2.393, clk_sys 0.947 ns; typical and fast as in
+  the integration notes); every harness slack is positive at the slow, typical and fast corners.
+* Netlists, in OpenSTA and parsed: the netlist with supply pins has 894,718 instances, each with VDD
+  and VSS.
+* SPEF, in OpenSTA: at each corner only the 8,446 unloaded nets have no parasitics; no clock net and
+  no other net lacks them.
+* Boundary SDC: both modes read on the abstract.
+
+Port slacks in ns at the slow and fast corners, the block's own flat timing against the abstract in
+the harness (the check also prints the typical corner, which has no flat timing of the block to
+compare, and is left out here):
+
+.. code-block:: text
+
+   | Ports | Check | Corner | Block | Abstract, harness | Difference | Abstract, boundary |
+   | syn_inputs | setup | slow |   18.811 |   18.963 |    0.152 |   21.360 |
+   | syn_inputs | setup | fast |   20.145 |   20.194 |    0.050 |   21.224 |
+   | syn_inputs | hold | slow |    0.493 |    0.526 |    0.033 |    0.998 |
+   | syn_inputs | hold | fast |    0.075 |    0.102 |    0.027 |    0.379 |
+   | dmp_ready | setup | slow |    6.513 |    6.711 |    0.198 |    9.250 |
+   | dmp_ready | setup | fast |    8.341 |    8.413 |    0.072 |    9.519 |
+   | dmp_ready | hold | slow |    0.785 |    0.852 |    0.067 |    1.194 |
+   | dmp_ready | hold | fast |    0.235 |    0.268 |    0.033 |    0.477 |
+   | dmp_outputs | setup | slow |    7.944 |    7.685 |   -0.259 |    8.027 |
+   | dmp_outputs | setup | fast |    8.826 |    8.713 |   -0.113 |    8.922 |
+   | dmp_outputs | hold | slow |    1.112 |    0.849 |   -0.264 |    3.389 |
+   | dmp_outputs | hold | fast |    0.426 |    0.310 |   -0.117 |    1.415 |
+   | div_sync | setup | slow |    3.614 |    3.772 |    0.158 |    6.340 |
+   | div_sync | setup | fast |    4.282 |    4.345 |    0.063 |    5.496 |
+   | div_sync | hold | slow |    0.350 |    0.474 |    0.124 |    0.790 |
+   | div_sync | hold | fast |    0.081 |    0.137 |    0.056 |    0.305 |
+   | reg_inputs | setup | slow |   19.988 |   20.083 |    0.095 |   20.164 |
+   | reg_inputs | setup | fast |   20.578 |   20.614 |    0.036 |   20.658 |
+   | reg_inputs | hold | slow |    0.243 |    0.275 |    0.033 |    0.336 |
+   | reg_inputs | hold | fast |    0.072 |    0.090 |    0.018 |    0.119 |
+   | reg_outputs | setup | slow |   20.297 |   20.295 |   -0.003 |   20.256 |
+   | reg_outputs | setup | fast |   20.679 |   20.678 |   -0.001 |   20.663 |
+   | reg_outputs | hold | slow |    0.465 |    0.469 |    0.003 |    0.451 |
+   | reg_outputs | hold | fast |    0.159 |    0.160 |    0.001 |    0.160 |
+   | scan_inputs | setup | slow |    4.643 |    5.161 |    0.518 |    7.730 |
+   | scan_inputs | setup | fast |    5.921 |    6.308 |    0.387 |    7.458 |
+   | scan_inputs | hold | slow |    0.242 |    0.259 |    0.017 |    0.319 |
+   | scan_inputs | hold | fast |    0.058 |    0.073 |    0.015 |    0.102 |
+   | scan_outputs | setup | slow |    5.857 |    5.862 |    0.005 |    5.916 |
+   | scan_outputs | setup | fast |    6.753 |    6.757 |    0.004 |    6.806 |
+   | scan_outputs | hold | slow |    0.442 |    0.440 |   -0.002 |    0.489 |
+   | scan_outputs | hold | fast |    0.131 |    0.130 |   -0.000 |    0.172 |
+   | resets | setup | slow |    6.691 |    8.928 |    2.237 |    9.965 |
+   | resets | setup | fast |    8.567 |    9.545 |    0.978 |   10.007 |
+
+The block and harness columns are within 4 ps of views-6 on final-13 (the clock ECO moved only two
+gated branches of clk_core). The boundary column, the Liberty timed under the boundary SDC, moved by
+up to 0.073 ns (syn_inputs hold at slow 1.071 to 0.998 ns, the demapper outputs' setup at slow 8.098
+to 8.027 ns), about what the clock ECO took off clk_core's latest branch; that cause was not traced
+further, and every boundary slack stays positive. The differences between block and harness are those that the check explains line by
+line, as in views-5: the Liberty's check arcs hold the block's delays without derates, which loosens
+the harness by about 5% of each arc; the demapper outputs lose 0.11 to 0.26 ns in the harness, which
+takes the neighbour's whole clk_half arrival as source latency; the resets' 10 ns bound is net of
+the capture latency in the Liberty.
