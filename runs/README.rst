@@ -1199,3 +1199,13 @@ are beside this file. layout.png is the routed picture of final-16, release 1.0'
      - 0 markers (main rules; extra rules left out above 10,000 cells; density not checked)
      - SIGNOFF OPEN: 27 checks pass, the mutants open (25 of 30; control 14 of 20 passes); lock not applicable in the clone, which had no lock beside it; frozen, rebuilt, levels, faults and record not applicable; every own check passes, make's exit status 0
      - release.rst
+   * - release-3
+     - b12da62 (release 1.0), final-16 in the build folder of signoff-18
+     - ``make release`` (``signoff run --release``, -j 6), alone, with the lock beside the clone; 3,164 s (53 minutes); nothing was rebuilt
+     - +0.110 ns
+     -
+     - +0.043 ns
+     -
+     - 0 markers (main rules; extra rules left out at a release of over 10,000 cells; density not checked)
+     - SIGNOFF FAIL: 29 checks pass, the lock check among them; the mutants fail (25 of 30, 83% against 85%); frozen, rebuilt, levels and faults not applicable
+     - release.rst

@@ -9,52 +9,58 @@ hold two received frames, the transform workspace, the channel response, the dec
 impulse responses. The block is built flat: ORFS synthesis, then the project's own OpenROAD stages
 through scan stitching, clock trees, routing and GDS.
 
-![Routed layout of final-13, after the ECO's two rounds and the hold and antenna stages on the RTL of commit 9ee9809: the macro ring, with the logic and its wiring in the middle band](runs/layout.png)
+![Routed layout of final-16, the release 1.0 build of commit b12da62 from an empty build folder: the macro ring, with the logic and its wiring in the middle band](runs/layout.png)
+
+## Release 1.0
+
+Release 1.0 is commit b12da62. **The block is not signed off**: one item stays open, the
+whole-design mutant draw at 25 of 30 against 85%.
+
+On a clean clone of that commit with an empty build folder, `make signoff` with `--record` (run
+signoff-18) rebuilt every stage from synthesis to GDS at 8 threads, the ECO's two rounds with the
+clock ECO between them and the hold and antenna stages included (final-16), built the views, and ran
+the whole sign-off beside the project's own checks (own-14): 4 hours in all, of which 2 h 55 min to
+GDS, 6 minutes for the views and 59 minutes for the sign-off and the own checks (14,449 s). Its
+verdict: SIGNOFF OPEN; 27 checks pass, the mutants are open on the pending list, and lock, frozen,
+rebuilt, levels, faults and record are not applicable (the clone had no lock beside it to compare
+with, and the record's figures are written, not compared). Every own check passed, and make's exit
+status was 0. `signoff run --release` then ran on the same build with the lock beside it (run
+release-3): SIGNOFF FAIL, on the mutants alone; 29 checks pass, the lock check among them, and frozen, rebuilt, levels and faults are not applicable, in 53 minutes. runs/release.rst is the release record, with what was not run.
 
 ## Targets and results
 
-The figures below come from the latest pass of the flow, on the RTL of commit 9ee9809, built from an
-empty build folder on one machine at 8 threads: place-10 to route-11 with the stage inputs of commit
-c2fedb7, the ECO's two rounds eco-18 and eco-19 with those of commit d090bc2, and the hold and
-antenna stages (hold-1, antenna-2) and final-13 with those of commit 4b5e805; the flow has not
-changed since. No single whole sign-off run reached its verdict on this pass: signoff-11 (`make
-signoff`) was stopped by the out-of-memory killer after 50 minutes, beside the release run, and
-signoff-12 then ran every check that it had not finished but the mutants and the rtl check,
-signoff-13 the goals with the bench and placement checks that measure their figures, and signoff-14
-the rtl check. Between them every check of the sign-off passed on final-13 but the mutants, open at
-25 of 30 (mutants-4 on the same RTL). These runs used the sign-off configuration of commit bd57c0c;
-later commits changed only the pending list's clock_tree row, which is the own clock report's. The views' read-back (views-6)
-and the own checks (own-10) ran with signoff-11. runs/README.rst lists every run.
+Every figure below comes from release 1.0's build, final-16 (commit b12da62, the RTL of commit
+9ee9809), and names the run that measured it; the flow has not changed since.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Frame with one refinement, sample 254 of the next header to the last soft symbol | at most 52,000 core cycles | 48,650 | signoff-13 |
-| Bit-exact output against the reference model | every soft symbol and channel state | every bench run and case passes | signoff-11, ci-11 |
-| Gate-level simulation, zero delay | every run on both netlists | 24 of 24 | signoff-11 |
-| Coverage of the RTL | 90% of lines and branches | passes (signoff-11); 95.47% of lines, 90.39% of branches on the same RTL and bench (signoff-9) | signoff-11, signoff-9 |
-| Mutants caught | 85% of 30, 70% of 20 | 25 of 30; control logic 14 of 20, passes | mutants-4, ci-11 |
-| Setup, extracted | 0 ns or more | +0.110 ns at the slow corner | signoff-10b, signoff-11 |
-| Hold, extracted | 0 ns or more | passes at every corner in both modes, worst +0.043 ns | signoff-10b, signoff-11 |
-| Slew, capacitance and fanout limits | none over | passes | signoff-10b |
-| Insertion delay, clk_core | at most 3.0 ns | 3.065 ns, at the memory steering's capture registers | own-10 |
-| Insertion delay, clk_half and clk_qtr, from the clk_core pin | at most 3.6 ns | 2.809 and 2.725 ns | own-10 |
-| Skew within clk_core | at most 0.5 ns | 0.404 ns | own-10 |
-| Skew within clk_half and clk_qtr | at most 0.5 ns | 0.134 and 0.167 ns | own-10 |
-| Skew between core and divided arrivals at the crossing register pairs | at most 0.6 ns | 0.438 ns | own-10 |
-| Clock slew, port skew | 150 ps at the typical corner; registers on port paths within 3% of the period of their mean (1.2 ns in shift) | passes; in shift 0.557 ns at the slow corner | signoff-10b |
-| Detailed routing, Metal2 to Metal5 | no violation, no open net | 0 violations; no open net, the routing check passes | signoff-12 |
-| LVS | no mismatch | passes | signoff-12 |
-| Antennas | none | none | signoff-10b |
-| DRC | no marker | passes (main rules; the kit's extra rules left out as at a release) | signoff-12 |
-| Scan chains | eight, none ending on a synchronizer's first stage | eight, shift simulation passes on the final netlist | own-10 |
-| Control outputs known after reset, four-state simulation of the RTL | no X or Z | dmp_valid, dmp_first, reg_ack known | own-10 |
-| Utilization at the floorplan, aspect ratio | 52%, 1.4:1 | 51.97%, 1.399 | own-10 |
-| Cells | setting 235,000 (twice the measured size); the size check allows 352,500 | 117,500 with buffers and ties aside, passes | signoff-7 |
-| Outline | frozen at the die of final-6, at most 8,370,000 um2 | 3,408.96 x 2,453.22 um (8,362,929 um2), passes | signoff-13, views-6 |
-| Idle power, standard cells, extracted | at most 15% of full load | 4.18%, at most 8.67% with the workload's propagated activity held still | own-10 |
-| Static IR drop | at most 3% per rail | 0.047% on VDD (0.558 mV), 0.042% on VSS (0.50 mV), fed only where the chip's TopMetal2 straps (150 um pitch) cross the TopMetal1 stripes | signoff-12 |
-| Power, workload run, all cells and macros | none stated | 102.0 mW | signoff-12 |
-| Hand-off views read back | every view | passes; the chip harness, clocked at the block's mean arrivals, meets every port budget at the slow and fast corners | views-6 |
+| Frame with one refinement, sample 254 of the next header to the last soft symbol | at most 52,000 core cycles | 48,650 | signoff-18 |
+| Bit-exact output against the reference model | every soft symbol and channel state | every bench run and case passes | signoff-18 |
+| Gate-level simulation, zero delay | every run on both netlists | 24 of 24 | signoff-18 |
+| Coverage of the RTL | 90% of lines and branches | 95.47% of lines, 90.39% of branches | signoff-18 |
+| Mutants caught | 85% of 30, 70% of 20 | 25 of 30 (83%), open; control logic 14 of 20 (70%), passes | signoff-18 |
+| Setup, extracted | 0 ns or more | func +0.110 ns slow, +3.962 typical, +4.247 fast; shift +16.405, +17.273, +17.775 | signoff-18 |
+| Hold, extracted | 0 ns or more | func +0.140 ns slow, +0.116 typical, +0.043 fast; shift +0.140, +0.116, +0.043 | signoff-18 |
+| Slew, capacitance and fanout limits | none over | 0 pins over at every corner in both modes | signoff-18 |
+| Insertion delay, clk_core | at most 3.0 ns | 2.990 ns, at the transform engine's registers | own-14 |
+| Insertion delay, clk_half and clk_qtr, from the clk_core pin | at most 3.6 ns | 2.809 and 2.725 ns | own-14 |
+| Skew within clk_core | at most 0.5 ns | 0.330 ns | own-14 |
+| Skew within clk_half and clk_qtr | at most 0.5 ns | 0.134 and 0.169 ns | own-14 |
+| Skew between core and divided arrivals at the crossing register pairs | at most 0.6 ns | 0.342 ns | own-14 |
+| Clock slew, port skew | 150 ps at the typical corner; registers on port paths within 3% of the period of their mean (1.2 ns in shift) | passes: clock slew 49 ps; port skew at most 0.107 ns in func, 0.557 ns in shift at the slow corner | signoff-18 |
+| Detailed routing, Metal2 to Metal5 | no violation, no open net | 0 violations, 0 of 151,726 signal nets open, 0 shorts | signoff-18 |
+| LVS | no mismatch | passes: 894,718 instances, 151,728 nets and 165 ports compared; the SRAM macros are the kit's black boxes | signoff-18 |
+| Antennas | none | 0 nets | signoff-18 |
+| DRC | no marker | 0 markers (590 rules; the kit's extra rules left out above 10,000 cells, density not checked) | signoff-18 |
+| Scan chains | eight, none ending on a synchronizer's first stage | eight: six of 2,940 flops, one of 562 with one lockup latch, one of 50; shift simulation passes on the final netlist; crossings check passes | own-14, signoff-18 |
+| Control outputs known after reset, four-state simulation of the RTL | no X or Z | dmp_valid, dmp_first, reg_ack known | own-14 |
+| Utilization at the floorplan, aspect ratio | 52%, 1.4:1 | 51.97%, 1.399 | own-14 |
+| Cells | setting 235,000 (twice the measured size); the size check allows 352,500 | 117,521 with buffers and ties aside (132,816 synthesized), passes | signoff-18 |
+| Outline | frozen at the die of final-6, at most 8,370,000 um2 | 3,408.96 x 2,453.22 um (8,362,929 um2), passes | signoff-18 |
+| Idle power, standard cells, extracted | at most 15% of full load | 4.18%, at most 8.66% with the workload's propagated activity held still | own-14 |
+| Static IR drop | at most 3% per rail | 0.047% on VDD (0.558 mV), 0.042% on VSS (0.50 mV), fed only where the chip's TopMetal2 straps (150 um pitch) cross the TopMetal1 stripes | signoff-18 |
+| Power, workload run, all cells and macros | none stated | 102.0 mW | signoff-18 |
+| Hand-off views read back | every view | passes: the chip harness, clocked at the block's mean arrivals, meets every port budget at the slow, typical and fast corners | own-14 |
 
 ## Status
 
@@ -74,30 +80,29 @@ gate and tap, gates at their sinks' centre behind a strong buffer, trees by plac
 in groups of bounded span, subtrees balanced inside each tree and then the branches and taps by delay
 cells, the divider and both bypass multiplexers on the early tap, clock nets on Metal4 and Metal5),
 repair at global route, antenna diodes at the macros, routing and fill, an incremental ECO stage in
-two rounds on the routed database that keeps every untouched wire, a hold stage at the fast corner
-alone and an antenna stage; the hand-off views (`make views`) with the clocks' mean arrivals for the
-chip's tree, and their read-back check; `make signoff`; the project's own checks; and `make ci`,
-which runs the function checks beside the flow through placement. On final-13 every sign-off check passes but the
-mutants (signoff-11 to signoff-14 together), and so do the own checks but the
-clock report's insertion delay (own-10).
+two rounds on the routed database that keeps every untouched wire, with a clock ECO between them that
+holds clk_core's insertion delay under its limit, a hold stage at the fast corner alone and an
+antenna stage; the hand-off views (`make views`) with the clocks' mean arrivals for the chip's tree,
+and their read-back check; `make signoff`; the project's own checks; `make ci`, which runs the
+function checks beside the flow through placement; and release 1.0. On final-16 every sign-off
+check passes but the mutants (signoff-18), and every own check passes (own-14).
 
-Open, each with its figure in signoff/pending:
+Open, with its figure in signoff/pending:
 
-* clk_core's insertion delay on final-13: 3.065 ns against 3.0 ns, at the memory steering's capture
-  registers (own-10). The flow now has a clock ECO between the ECO's two rounds (`make clock_eco`,
-  runs/clock_tree_designed.rst), which takes balancing cells out of the branches later than 2.95 ns.
-  On final-14, the same RTL and stages with that ECO, the own clock report passes: 2.990 ns at the
-  transform engine's registers, 10 ps under the limit, skew within clk_core 0.330 ns, crossing skew
-  0.342 ns (own-13, with every other own check passing), and signoff-17's timing, clock, electrical,
-  antenna and corner checks pass with the same slacks as final-13. The pending row is removed; the
-  figures in the table above stay final-13's until a whole run on this flow replaces them.
-* The whole-design mutant draw at 25 of 30: the five survivors break rules that the specification
-  now states, but the sign-off's design check refuses a bench that reaches inside the design, and the
-  ports can't show them (runs/mutants.rst).
-* Release 1.0 has not been made: no whole `make signoff` has reached its verdict on one commit. On
-  this pass the whole run and the release run, started side by side, were stopped by the
-  out-of-memory killer. The flow from an empty build folder to GDS now takes about three hours at 8
-  threads (the ECO's two rounds about an hour), and a whole sign-off run about 95 minutes alone.
+* The whole-design mutant draw at 25 of 30 (83%, at least 85%): the five survivors break rules that
+  the specification now states, but the sign-off's design check refuses a bench that reaches inside
+  the design, and the ports can't show them (runs/mutants.rst). This item alone keeps the block from
+  sign-off and fails the release bars.
+
+Weak points, none of them a failed check:
+
+* clk_core's insertion delay is 10 ps under its limit, at the transform engine's registers, whose
+  branch has no balancing cell left to take out; its depth is the one that the library's fanout limit
+  of eight sets, so a change to those leaves could take it over again (runs/clock_tree_designed.rst).
+* The hold stage repairs the functional mode alone; shift hold passes at every corner but is
+  repaired only in the ECO's two-corner sessions.
+* The synthesis stage's input record holds absolute paths, so a clone in another folder redoes
+  synthesis once even with a build folder copied beside it.
 
 ## Use
 
@@ -129,7 +134,7 @@ The project's own checks, each of which fails when it can't run:
 | `scripts/check_floorplan.tcl` | utilization, aspect ratio, macro places and keep-outs, pin sides and layers, scan flops and chains |
 | `scripts/views_check.py BUILD OUT` | reads every view back: the GDS in KLayout, the abstract and each corner's Liberty in a chip-level harness against the block's own port timing, both netlists and each SPEF in OpenSTA, and the constraints on the abstract |
 
-`make signoff` and `make release` must run one at a time: side by side on a 47 GB machine the out-of-memory killer stopped both (runs signoff-11 and release-1).
+`make signoff` and `make release` must run one at a time: side by side on a 47 GB machine the out-of-memory killer stopped both (runs signoff-11 and release-1). From an empty build folder at 8 threads, `make signoff` takes about 4 hours: 2 h 55 min to GDS, then the views and an hour of checks (signoff-18); `make release` on a built folder about an hour.
 
 Build results go to `build/`, which is not committed. OpenROAD reads a stage's script while the stage runs, so
 a script must not be edited until its stage has finished.
