@@ -1209,3 +1209,13 @@ are beside this file. layout.png is the routed picture of final-16, release 1.0'
      - 0 markers (main rules; extra rules left out at a release of over 10,000 cells; density not checked)
      - SIGNOFF FAIL: 29 checks pass, the lock check among them; the mutants fail (25 of 30, 83% against 85%); frozen, rebuilt, levels and faults not applicable
      - release.rst
+   * - ci-14
+     - 6313034, clean clone
+     - .ci/run: function checks, model, flow through placement, early check, floorplan and chain check
+     -
+     -
+     -
+     -
+     -
+     - rc 0 in 931 s, alone
+     -
