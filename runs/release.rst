@@ -70,8 +70,8 @@ release-3's verdict line and its mutant item:
 Figures against the README
 ==========================
 
-Every figure of the README's targets table comes from these runs; the table names the run of each.
-The README's table gives signoff-18's and own-14's figures on final-16. The sign-off figures that
+The README's targets table gives signoff-18's and own-14's figures on final-16 and names the run
+of each. The sign-off figures that
 release-2 gave on final-13, the flow before the clock ECO, are the same here to the figure shown:
 setup +0.110 ns at slow and hold +0.043 ns at fast, power 102.0 mW, IR drop 0.047% on VDD (0.558
 mV), 117,521 logic cells. The own clock report moved with the clock ECO: clk_core's insertion delay
@@ -81,9 +81,10 @@ crossing skew from 0.438 ns to 0.342 ns. runs/signoff.csv holds signoff-18's rec
 What was not run
 ================
 
-* The kit's extra DRC rules: a release of over 10,000 cells leaves them out, and the sign-off says
-  so (``note: the kit's extra rules were not run: this is a release of over 10,000 cells``).
-  Density was not checked either (``note: density was not checked``).
+* The kit's extra DRC rules: a design of over 10,000 cells leaves them out, and both runs say so
+  (signoff-18: ``note: the kit's extra rules were not run: decks.extra_rules is false in a design of
+  over 10,000 cells``; release-3: ``note: the kit's extra rules were not run: this is a release of
+  over 10,000 cells``). Density was not checked either (``note: density was not checked``, in both).
 * The rtl check compares the RTL with the netlist with scan_en and test_mode at 0; the scan outputs
   are not compared there. The scan chains are shifted on the final netlist by the own scan check.
 * The flow's own ``make lvs`` is not used (it fails as installed); LVS is the sign-off's.
