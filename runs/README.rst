@@ -1201,7 +1201,7 @@ are beside this file. layout.png is the routed picture of final-16, release 1.0'
      - release.rst
    * - release-3
      - b12da62 (release 1.0), final-16 in the build folder of signoff-18
-     - ``make release`` (``signoff run --release``, -j 6), alone, with the lock beside the clone; 3,164 s (53 minutes); nothing was rebuilt. A first start a minute earlier, without the lock beside the clone, was stopped before its lock check so that the release run would compare the lock
+     - ``make release`` (``signoff run --release``, -j 6), alone, with the lock beside the clone; 3,164 s (53 minutes); nothing was rebuilt. A first start a minute earlier, without the lock beside the clone, was stopped after about a minute and started again with the lock in place
      - +0.110 ns
      -
      - +0.043 ns
