@@ -1,8 +1,8 @@
 # Run from the project's root: openroad -no_init -no_splash -exit scripts/power_sources.tcl
-# Rewrites the IR check's feed points at the end of signoff/tetbury_ce.toml from $BUILD/pdn/pdn.odb.
+# Rewrites the IR check's feed points at the end of signoff/tetbury_ce.common.toml from $BUILD/pdn/pdn.odb.
 
 set build [expr {[info exists ::env(BUILD)] ? $::env(BUILD) : "build/tetbury_ce"}]
-set config signoff/tetbury_ce.toml
+set config signoff/tetbury_ce.common.toml
 read_db $build/pdn/pdn.odb
 set block [ord::get_db_block]
 
