@@ -13,7 +13,7 @@ ORFS = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk PROJECT=$(
 	NUM_CORES=$(THREADS) WORK_HOME=$(abspath $(BUILD))/orfs RESULTS_DIR=$(abspath $(BUILD))/synth \
 	LOG_DIR=$(abspath $(BUILD))/synth/logs REPORTS_DIR=$(abspath $(BUILD))/synth/reports OBJECTS_DIR=$(abspath $(BUILD))/synth/objects
 
-.PHONY: synth floorplan scan pdn place cts grt route eco clock_eco eco2 hold antenna final gds views signoff signoff-command release ci ci-function ci-layout clean FORCE
+.PHONY: synth floorplan scan pdn place cts grt route eco clock_eco eco2 hold antenna final gds views signoff signoff-command release ci ci-function ci-layout ci-eco1 clean FORCE
 .DELETE_ON_ERROR:
 
 synth: $(BUILD)/synth/1_synth.odb
@@ -160,6 +160,20 @@ $(BUILD)/final/final.gds: $(BUILD)/final/final.odb
 		-rd seal_file="" -rd out_file=$@ -rd tech_file=$(BUILD)/final/klayout.lyt \
 		-rd layer_map=$(PLATFORM_DIR)/sg13g2.map -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(BUILD)/final/gds.log
 
+# ECO 1's sources: copies of rtl/ and tb/ with eco/eco1.patch applied, and a design.json whose rtl/ and
+# tb/ paths name the copies
+.PHONY: eco1-src
+INPUTS_eco1 = eco/eco1.patch design.json $(sort $(wildcard rtl/* tb/*))
+
+eco1-src: $(BUILD)/eco1/src/design.json
+
+$(BUILD)/eco1/src/design.json: $(BUILD)/eco1/inputs.sha
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	cp -r rtl tb $(@D)
+	patch -d $(@D) -p1 --forward --fuzz=0 --no-backup-if-mismatch < eco/eco1.patch
+	python3 -c 'import json, sys; move = lambda v: {k: move(x) for k, x in v.items()} if isinstance(v, dict) else [move(x) for x in v] if isinstance(v, list) else sys.argv[2] + "/" + v if isinstance(v, str) and v.startswith(("rtl/", "tb/")) else v; print(json.dumps(move(json.load(open(sys.argv[1]))), indent=2))' design.json $(@D) > $@
+
 # Views for chip integration, from the final database and GDS: the GDS, the abstract, both netlists,
 # Liberty, parasitics and the clocks' mean arrivals at each corner, and the constraints of both modes
 # at the block's boundary.
@@ -190,7 +204,7 @@ clean:
 # fails.
 OWN = build/own
 SIGNOFF_JOBS ?= 6
-OWN_CHECKS = own-scan own-reset own-idle own-clocks own-floorplan own-views
+OWN_CHECKS = own-scan own-reset own-idle own-clocks own-floorplan own-views rules
 .PHONY: $(OWN_CHECKS)
 signoff: gds views
 	$(MAKE) -k -j 7 --output-sync=target signoff-command $(OWN_CHECKS)
@@ -229,7 +243,7 @@ release: gds views
 SIGNOFF = signoff run signoff/tetbury_ce.toml
 
 ci:
-	$(MAKE) --output-sync=target -j 2 ci-function ci-layout
+	$(MAKE) --output-sync=target -j 4 ci-function ci-layout ci-eco1 rules
 
 ci-function:
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants -j 6 --out build/signoff/ci-function
@@ -238,3 +252,18 @@ ci-function:
 ci-layout: place
 	$(SIGNOFF) --early $(BUILD)/place/place.odb -j 4 --out build/signoff/ci-early
 	BUILD=$(BUILD) $(OPENROAD) scripts/check_floorplan.tcl
+
+# ECO 1's patched copy, with its own configuration's design and bench checks
+ci-eco1: eco1-src
+	signoff run signoff/tetbury_ce_eco1.toml --only design,bench -j 4 --out build/signoff/ci-eco1
+
+# The specification's rules on the macros' read enables and clocks, the units' done pulses and the
+# same macro activity after core resets, by monitors bound into the RTL beside the main bench.
+# rules-survivors runs the same bench on copies of rtl/ that carry the patches in tests/rules/survivors,
+# and passes only when each of them fails it.
+.PHONY: rules rules-survivors
+rules:
+	python3 tests/rules/run_rules.py --build build/rules --jobs 4
+
+rules-survivors:
+	python3 tests/rules/run_rules.py --build build/rules --jobs 4 --survivors

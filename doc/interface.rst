@@ -41,7 +41,8 @@ multiple of two (clk_half) or four (clk_qtr) cycles. The neighbors' dividers tak
 The first ``div_sync`` after a core reset aligns the divider and is not counted. A later
 ``div_sync`` that finds c already at 0 after E changes nothing. One that finds the divider out of
 phase realigns it, resets the clk_half and clk_qtr domains and all frame processing on clk_core
-(everything but the register file, the counters and the divider), and adds one to REALIGNMENTS.
+(everything but the register file, the counters and the divider), and adds one to REALIGNMENTS
+at E + 2.
 Frames in hand are lost and are not counted as dropped, and frame writing restarts at slot A.
 
 Ports
@@ -221,6 +222,9 @@ A frame is dropped, and FRAMES_DROPPED counts it, in each of these cases:
 * its successor finds no free slot (the successor is dropped too);
 * it is complete but its successor stops before sample 254.
 
+When a ``syn_sample_first`` arrives before sample L, FRAMES_DROPPED counts the unfinished frame at
+the eighth clk_core edge after the clk_qtr edge that transfers that ``syn_sample_first``.
+
 A new frame goes to the slot other than the one being written, or to slot A when nothing is being
 written and neither slot holds a frame that waits or is in process.
 
@@ -243,7 +247,8 @@ both high. While ``dmp_valid`` is high, the symbol and ``dmp_first`` stay unchan
 transfer. The 3,780 symbols of a frame come in subcarrier order, 0 first, one each clk_half cycle
 while ``dmp_ready`` stays high. ``dmp_ready`` may be low for up to 3,000 clk_half cycles in each
 PN420 frame without loss; a longer stall delays the next frame, which is dropped once its slot is
-needed by a later one.
+needed by a later one. FRAMES_DONE counts a frame at the fourth clk_core edge after the clk_half edge
+that transfers its last symbol.
 
 Register port
 -------------
@@ -254,6 +259,12 @@ in the clk_core domain and raises ``reg_ack``, with ``reg_rdata`` valid for a re
 ``reg_req``, and the block drops ``reg_ack``. A request takes about seven clk_sys cycles. The address,
 write flag and data are held in unreset registers that load only when a request starts, and the read
 data likewise when an acknowledge starts.
+
+A write is done at a clk_core edge, from which the register holds the new value. If R is the clk_sys
+edge that first samples ``reg_req`` high with the port open, the core takes the request at the first
+clk_core edge after the next clk_sys edge, R + 1, and the write is done at the third clk_core edge
+after that one. In silicon a clk_core edge that comes within a flop's setup or hold time of R + 1 can
+fall on either side of it.
 
 Resets
 ======
@@ -370,7 +381,9 @@ Where requests meet
      - the transform engine goes first; the convolver waits
    * - Register write during a frame
      - takes effect from the next frame, as above
-   * - Register write and a counter increment in one cycle
+   * - Register write and a counter increment at one clk_core edge, release 1.1
+     - the write clears the counter and the increment is counted, so the counter reads 1
+   * - Register write and a counter increment at one clk_core edge, release 1.0
      - the write clears the counter and the increment is lost
    * - Two responses in one frame
      - the later one is used
