@@ -208,3 +208,143 @@ core_reset run). The whole-design item stays open in the pending list.
    * - mutants-3
      - 25 of 30 (83%)
      - 14 of 20 (70%)
+
+What the sign-off concluded on each survivor
+============================================
+
+The sign-off tries two analyses on each survivor before it counts it. The first is a proof that the
+mutant changes no output (from a start of zeros, with latches and instances cut out). The second
+asks whether all that the mutant changes is set aside by rule (a RAM's pins while idle, reads that
+no output uses, one address bit at every access). Run mutants-5 repeated the draw on commit ab5ccde,
+whose RTL is release 1.0's, with the configuration's patience of 4, in 784 s:
+
+.. code-block:: text
+
+   OPEN  mutants      1 of 2 items passed, 784 s
+   fail all: 83.333 % (at least 85), 25 of 30 caught (1 others proved equivalent, 1 set aside)
+
+mutants/mutants.csv lists the same five survivors as mutants-3 (6, 11, 17, 30 and 31), mutant 12 as
+equivalent and mutant 25 (a byte-mask bit of u_dec) as set aside. Each analysis leaves a log in
+mutants/proofs. The proof runs under ``prlimit --cpu=20`` (``proofN.log.cmd``) and the set-aside
+analysis under ``prlimit --cpu=40`` (``spreadN.log.cmd``, ABC's ``pdr``). Their last lines:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Survivor
+     - Proof that no output changes
+     - Set-aside analysis, last line of its log
+   * - 6, COPY's done held a second cycle
+     - undecided: the log is empty, stopped at its CPU limit
+     - undecided: ``6 : 0 40 63 40 23 20 701 11 872 11.39 sec``, no verdict
+   * - 11, y_delay without reset
+     - undecided: the log is empty, stopped at its CPU limit
+     - decided: ``Output 1 of miter "spread" was asserted in frame 15.``
+   * - 17, u_ws1's read enable stuck at 1
+     - undecided: the log is empty, stopped at its CPU limit
+     - undecided: ``21 : ... 385 522 667 369 1683 69 1518 25.78 sec``, no verdict
+   * - 30, the workspace clock gate's enable stuck on
+     - undecided: the log is empty, stopped at its CPU limit
+     - decided: ``Output 1 of miter "spread" was asserted in frame 9.``
+   * - 31, u_cir's read enable high on writes
+     - undecided: the log is empty, stopped at its CPU limit
+     - undecided: ``160 : ... 48 49 63 49 58 616 286 509 35.66 sec``, no verdict
+
+Run mutants-6 repeated the draw with a patience of 16, in a copy of the configuration outside the
+repository, to see whether time alone stops the analyses. The command lines still held
+``prlimit --cpu=20`` and ``--cpu=40``, so the patience does not reach these two analyses, and every
+verdict was the same (11 and 30 decided in frames 15 and 9, the other logs again ending without a
+verdict, for example ``... 58 622 299 509 46.26 sec`` for 31). The run took 750 s. It was not kept,
+and the configuration's patience stays 4.
+
+Each survivor read again
+------------------------
+
+* **6, 17 and 31** belong to the classes that the command proves or sets aside: 6 changes no output
+  by the record's reading, and 17 and 31 change only reads that no unit takes. Both analyses stopped
+  undecided at their CPU limits, so on a design of this size the command did not decide them. Their
+  part of the pending row starts with 'tool:', and the monitor bench below stands in for them.
+* **30** is the power-saving enable that the proof is meant for, and the proof stopped undecided.
+  The set-aside analysis decided that the mutant changes something in 9 cycles. The command prints
+  no trace, so the cause was read from the RTL: the workspace gate clocks not only u_ws0 and u_ws1
+  but also the two capture registers of the memory steering, which load the macro's output on every
+  gated edge. The analysis cuts the macros out, so their outputs are free, and an extra edge then
+  loads a new value. The macro keeps its output from one read to the next (A_REN is low on writes
+  and while idle), so in the design the extra edge reloads the value the register already holds.
+  The argument stands, but it rests on the macro's behaviour, which the analysis does not see. Its
+  part of the pending row starts with 'tool:', for the undecided proof.
+* **11** is decided: the mutant changes a pin that no rule sets aside. Read again, the stale delay
+  line reaches the correlator's result, which the estimator puts on the workspace data pins (A_DIN)
+  in every cycle, reads included. Writes carry only results of valid tokens, whose spectrum values
+  travel with them through the delay line, so the stale values appear at A_DIN only in read cycles,
+  which the macro ignores. That is a change at a macro pin, so the record's earlier claim that no
+  pin the draw keeps shows it is withdrawn. No port shows the change, so no test at the ports can
+  catch it. Mutant 11 is a plain miss of the bench, listed without 'tool:', and the monitor bench
+  below checks the rule that it breaks.
+
+The monitor bench
+=================
+
+The rules that the survivors break are checked by a bench of its own, outside design.json, so that
+it may bind monitors into the RTL (tests/rules, ``make rules``). ``make ci`` and ``make signoff``
+run it. It compiles the main bench unchanged with monitors bound to the three macro types and to the
+frame sequencer, and adds a small top that runs the deep_notch frame, applies a core reset and runs
+the frame again. Each run passes only when its last line is ``RULES PASS``; a main-bench run must
+also print ``BENCH PASS``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rule, from the specification
+     - Monitor
+     - Runs
+   * - A_REN is high only in a cycle that reads the macro (Power)
+     - A_REN against A_MEN and A_WEN at every macro clock edge
+     - modes, workload, core_reset, idle, repeat
+   * - no macro clock pin toggles with no frame in hand and nothing arriving (Power)
+     - macro clock edges from a core reset's release to the first transfer; the idle run must give
+       at least 15,000 such cycles
+     - idle, and the start of every run
+   * - a unit's done is high for exactly one clk_core cycle (Units)
+     - the sequencer's done inputs (transform, equalizer, convolver, COPY) and drain_done, each of
+       which must also pulse at least once
+     - modes, workload, repeat
+   * - every macro pin is driven the same way after any core reset (Units)
+     - A_MEN, A_WEN, A_REN, A_ADDR, A_DIN and A_BM of every macro at every edge of the two passes,
+       timed from the reset's release, and both passes' 3,780 symbols against the case
+     - repeat
+
+Run rules-1 on commit 692bf29: ``make rules`` passes in 108 s beside the flow (the builds take
+about a minute at -O0, the runs 2 to 56 s each), and ``make rules-survivors``, which applies each
+survivor as a patch marked as a deliberate test bug to a copy of rtl/ and runs the bench on it,
+ends with ``SURVIVORS CAUGHT`` in 531 s. The first failing line of each:
+
+.. code-block:: text
+
+   6   modes: RULE FAIL done pulse: tetbury_ce_tb.dut.u_frame_sequencer: copy_done high for a second
+       clk_core cycle (694685 ns)
+   11  repeat: RULE FAIL repeat: rules_repeat.dut.u_ws1.u_macro: edge 13375, 728580 ns after the reset
+       release, A_MEN/A_WEN/A_REN 101: A_DIN 0x0 then 0xe845ebcfe1060727 (1824085 ns)
+   17  modes: RULE FAIL read enable: tetbury_ce_tb.dut.u_ws1.u_macro: A_REN 1 with A_MEN 0 and A_WEN 0
+       (614415 ns)
+   30  modes: RULE FAIL idle clocks: tetbury_ce_tb.dut.u_ws0.u_macro: macro clock edge with no frame
+       in hand (145 ns)
+   31  modes: RULE FAIL read enable: tetbury_ce_tb.dut.u_cir.u_macro: A_REN 1 with A_MEN 1 and A_WEN 1
+       (88465 ns)
+
+Mutant 11's line shows a read (A_MEN 1, A_WEN 0, A_REN 1), as the reading above expects. Mutant 17's
+patch sets the stuck read enable on u_ws1 alone, through a parameter of the wrapper, as the draw's
+mutant does; the other four are edits of the named lines.
+
+The bench's own limits:
+
+* Rule 1 is sampled at macro clock edges only, not between them or while a gate is shut.
+* Rule 2 covers the stretch from a core reset's release to the first transfer only. The ports do not
+  show when a drained frame leaves nothing in hand, so idle time after a frame is not checked.
+* Rule 3 catches a done held for a second cycle, not one that never falls or comes late.
+* Rule 4 uses one case and one frame, so frame-buffer slot B is not used. The first pass starts from
+  Verilator's all-zero state, so an unreset register that a frame leaves at zero is not seen. A
+  random start can't be used, because an asynchronous reset net that starts low never falls in
+  Verilator and the passes then differ falsely.
+* The bench compiles at -O0 to keep its build near a minute, so its runs are about five times
+  slower than the main bench's.
