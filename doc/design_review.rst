@@ -4,7 +4,7 @@ Design review record
 
 The plan was reviewed against the requirements before design work started, by readers who worked
 concrete cases through it: ordinary operation, limits and mode changes, and budgets. A second
-reading added cases S1 to S6, and the implementation added W1 to W3. Each row gives the failing
+reading added cases S1 to S6, and the implementation added W1 to W4. Each row gives the failing
 case, its severity, the fix (or why there is none) and the test or run that covers it. Bench runs
 are named by their plusargs.
 
@@ -158,3 +158,15 @@ are named by their plusargs.
      - power grid stage (check_power_grid on both nets); static IR drop fed at the chip's straps,
        0.050% on VDD and 0.036% on VSS against 3% (run ir-1, on the routed database before the ECO)
 
+   * - W4
+     - Five mutants of the whole-design draw change no port: COPY's done held a second cycle (6), the
+       estimator's spectrum delay line without reset (11), u_ws1's read enable stuck at 1 (17), the
+       workspace clock gate's enable stuck on (30) and u_cir's read enable high on writes (31). The
+       draw catches 25 of 30 against 85%.
+     - minor
+     - none in the design; the rules they break are stated in the specification's Units and Power
+       sections and checked by a monitor bench. 6, 17, 30 and 31 are listed as 'tool:' items, since
+       the sign-off's analyses stopped undecided on them; 11 is a plain miss, since its analysis
+       decided that it changes A_DIN in read cycles.
+     - make rules (run rules-1 catches all five); pending row ``tetbury_ce:mutants:all`` (run
+       mutants-5)

@@ -1219,3 +1219,33 @@ are beside this file. layout.png is the routed picture of final-16, release 1.0'
      -
      - rc 0 in 931 s, alone
      -
+   * - mutants-5
+     - release 1.0's RTL (commit ab5ccde), signoff 1.6d
+     - the mutants check alone (``--only mutants``, -j 6), 784 s, beside the flow
+     -
+     -
+     -
+     -
+     -
+     - whole-design draw 25 of 30 (83%), the same five survivors; the proof stopped undecided on all five, the set-aside analysis decided 11 and 30 and stopped undecided on 6, 17 and 31; control logic 14 of 20, passes
+     - mutants.rst
+   * - mutants-6
+     - as mutants-5, with a patience of 16 in a copy of the configuration outside the repository
+     - the mutants check alone, 750 s
+     -
+     -
+     -
+     -
+     -
+     - the same verdicts; the analyses' CPU limits did not change with the patience, so the run was not kept
+     - mutants.rst
+   * - rules-1
+     - 692bf29
+     - ``make rules-survivors`` (-j 4, 531 s), then ``make rules`` (108 s), beside the flow
+     -
+     -
+     -
+     -
+     -
+     - SURVIVORS CAUGHT (each of the five fails the monitor bench); RULES PASS on the RTL
+     - mutants.rst
