@@ -38,7 +38,8 @@ Every figure below comes from release 1.0's build, final-16 (commit b12da62, the
 | Bit-exact output against the reference model | every soft symbol and channel state | every bench run and case passes | signoff-18 |
 | Gate-level simulation, zero delay | every run on both netlists | 24 of 24 | signoff-18 |
 | Coverage of the RTL | 90% of lines and branches | 95.47% of lines, 90.39% of branches | signoff-18 |
-| Mutants caught | 85% of 30, 70% of 20 | 25 of 30 (83%), open; control logic 14 of 20 (70%), passes | signoff-18 |
+| Mutants caught | 85% of 30, 70% of 20 | 25 of 30 (83%), open (11 a plain miss; 6, 17, 30 and 31 undecided by the command's analyses, 'tool:'); control logic 14 of 20 (70%), passes | signoff-18, mutants-5 |
+| The specification's power and unit rules, monitor bench | every run passes; each survivor fails it | passes; catches all five survivors | rules-1 |
 | Setup, extracted | 0 ns or more | func +0.110 ns slow, +3.962 typical, +4.247 fast; shift +16.405, +17.273, +17.775 | signoff-18 |
 | Hold, extracted | 0 ns or more | func +0.140 ns slow, +0.116 typical, +0.043 fast; shift +0.140, +0.116, +0.043 | signoff-18 |
 | Slew, capacitance and fanout limits | none over | 0 pins over at every corner in both modes | signoff-18 |
@@ -89,10 +90,13 @@ check passes but the mutants (signoff-18), and every own check passes (own-14).
 
 Open, with its figure in signoff/pending:
 
-* The whole-design mutant draw at 25 of 30 (83%, at least 85%): the five survivors break rules that
-  the specification now states, but the sign-off's design check refuses a bench that reaches inside
-  the design, and the ports can't show them (runs/mutants.rst). This item alone keeps the block from
-  sign-off and fails the release bars.
+* The whole-design mutant draw at 25 of 30 (83%, at least 85%; run mutants-5 on release 1.0's RTL).
+  None of the five survivors changes a port. Survivor 11 is a plain miss: the sign-off's analysis
+  decided that it changes the workspace's A_DIN in read cycles. Survivors 6, 17, 30 and 31 are
+  'tool:' items: they are of the classes that the command proves or sets aside, and both its analyses
+  stopped undecided at their CPU limits. The rules that the five break are checked by the monitor
+  bench (`make rules`), which catches each of them (run rules-1; runs/mutants.rst). This item alone
+  keeps the block from sign-off and fails the release bars.
 
 Weak points, none of them a failed check:
 
@@ -113,7 +117,9 @@ off.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: the lock, design, bench, coverage and mutation checks of `signoff`, the model's self-check, the flow through placement, `signoff run --early` on the placed database and the floorplan and chain check |
+| `make ci` | the test command: the lock, design, bench, coverage and mutation checks of `signoff`, the model's self-check, the flow through placement, `signoff run --early` on the placed database and the floorplan and chain check, the monitor bench, and the design and bench checks of ECO 1's configuration on its patched copy |
+| `make rules`, `make rules-survivors` | the monitor bench of the specification's power and unit rules on the RTL; the same bench on copies of rtl/ with each surviving mutant applied, which passes only when every one of them fails it |
+| `make eco1-src` | ECO 1's patched copy of rtl/ and tb/ (`eco/eco1.patch`) with its design.json, in `build/tetbury_ce/eco1/src` |
 | `make synth`, `floorplan`, `scan`, `pdn`, `place`, `cts`, `grt`, `route`, `final`, `gds` | the flow up to each stage; a stage is redone only when the content of its inputs changes |
 | `make eco`, `make clock_eco`, `make eco2`, `make hold`, `make antenna` | the ECO stage's two rounds on the routed database with the clock ECO between them (clk_core's insertion delay), then hold in func at the fast corner alone as the sign-off times it, then antenna rounds until OpenROAD's check finds none; `final` takes its views from the last |
 | `make views` | the views for chip integration (GDS, abstract, netlists, Liberty, parasitics and the clocks' mean arrivals at three corners, constraints of both modes) in `build/tetbury_ce/views`, from the final database and GDS |
