@@ -1249,3 +1249,13 @@ are beside this file. layout.png is the routed picture of final-16, release 1.0'
      -
      - SURVIVORS CAUGHT (each of the five fails the monitor bench); RULES PASS on the RTL
      - mutants.rst
+   * - ci-15
+     - cfd8364, clean clone
+     - .ci/run: function checks, model, flow through placement, early check, floorplan and chain check, the monitor bench, and ECO 1's design and bench checks on its patched copy
+     -
+     -
+     -
+     -
+     -
+     - rc 0 in 1,264 s, beside the flow's hold stage and the ECO 1 trials; mutants 1,054 s, open on their pending row; RULES PASS; ECO 1's design 14 of 14 and bench 16 of 16
+     -
