@@ -342,6 +342,15 @@ own-idle:
 	python3 scripts/idle_power.py --netlist $(OWN_FROM)/final/final.v --spef $(OWN_FROM)/final/final_slow.spef \
 		--build $(OWN)/idle_power
 
+# workload and idle power at each corner, from a gate-level simulation of the final netlist; the typical
+# extraction is the views' own
+.PHONY: power-table
+power-table:
+	mkdir -p $(OWN)
+	python3 scripts/idle_power.py --netlist $(BUILD)/final/final.v \
+		--corner slow --spef $(BUILD)/final/final_slow.spef --corner typ --spef $(VIEWS)/tetbury_ce_typ.spef \
+		--corner fast --spef $(BUILD)/final/final_fast.spef --build $(OWN)/power_table
+
 own-clocks:
 	BUILD=$(OWN_FROM) $(OPENROAD) scripts/clock_report.tcl
 
