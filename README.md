@@ -27,10 +27,32 @@ with, and the record's figures are written, not compared). Every own check passe
 status was 0. `signoff run --release` then ran on the same build with the lock beside it (run
 release-3): SIGNOFF FAIL, on the mutants alone; 29 checks pass, the lock check among them, and frozen, rebuilt, levels and faults are not applicable, in 53 minutes. runs/release.rst is the release record, with what was not run.
 
+## ECO 1 and release 1.1
+
+ECO 1 changes one rule of the register port: a write that clears FRAMES_DONE, FRAMES_DROPPED,
+PHASE_MISMATCHES or REALIGNMENTS in the cycle of an event now keeps that event, so the counter reads
+1 (the interface document's "Where requests meet"). Release 1.0's RTL and scripts are unchanged; the
+change is the patch eco/eco1.patch, which make applies to a copy, and the stage `make eco1` on
+release 1.0's final database. It added four sg13g2_a21o_1 gates, removed none, moved no cell and
+rerouted 16 nets, no clock net among them, exactly as derived beforehand (runs/eco1.rst). ECO 1's own
+configuration, signoff/tetbury_ce_eco1.toml, with the same locked limits and a [frozen] table
+against release 1.0's final database, gives SIGNOFF OPEN (run eco1-1): 29 checks pass and the
+mutants are open, on the same five survivors as release 1.0. Every own check passes on it
+(own-eco1-1). `make views` now writes the views of ECO 1's database, which is the one to hand off;
+`make views-1.0` writes release 1.0's.
+
+Release 1.1 is not yet made: no whole `make signoff` from a clean checkout with an empty build folder
+has run on one commit since ECO 1 was added. Until then release 1.0 (commit b12da62) is the last
+release, and ECO 1's database and views come from the scripts of commit b5f019a.
+
 ## Targets and results
 
 Every figure below comes from release 1.0's build, final-16 (commit b12da62, the RTL of commit
-9ee9809), and names the run that measured it; the flow has not changed since.
+9ee9809), unless its run is named otherwise, and names the run that measured it. final-17 is the
+same flow rebuilt from an empty build folder at commit 154dd9a; power-1 read the same 101.98 mW on
+it as signoff-18 on final-16. The power rows come from final-17 and commit 2259827's scripts, ECO 1's row from commit b5f019a.
+ECO 1's sign-off (eco1-1) read the same setup, hold, clock, IR, DRC, LVS and antenna figures as
+release 1.0's.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
@@ -58,9 +80,10 @@ Every figure below comes from release 1.0's build, final-16 (commit b12da62, the
 | Utilization at the floorplan, aspect ratio | 52%, 1.4:1 | 51.97%, 1.399 | own-14 |
 | Cells | setting 235,000 (twice the measured size); the size check allows 352,500 | 117,521 with buffers and ties aside (132,816 synthesized), passes | signoff-18 |
 | Outline | frozen at the die of final-6, at most 8,370,000 um2 | 3,408.96 x 2,453.22 um (8,362,929 um2), passes | signoff-18 |
-| Idle power, standard cells, extracted | at most 15% of full load | 4.18%, at most 8.66% with the workload's propagated activity held still | own-14 |
+| Idle power, standard cells, extracted | at most 15% of full load | 5.74% at the slow corner, with gate-level activity on every pin (5.77% typical, 5.83% fast) | power-table-1 |
 | Static IR drop | at most 3% per rail | 0.047% on VDD (0.558 mV), 0.042% on VSS (0.50 mV), fed only where the chip's TopMetal2 straps (150 um pitch) cross the TopMetal1 stripes | signoff-18 |
-| Power, workload run, all cells and macros | none stated | 102.0 mW | signoff-18 |
+| Power, workload run, cells and SRAMs, typical corner | none stated | 112.5 mW with the SRAMs' accesses counted (92.8 slow, 138.1 fast; SRAM part an estimate); the sign-off's 101.98 mW takes the SRAMs at OpenSTA's 7.65 mW (see the integration notes' Power section) | power-table-1, power-1 |
+| ECO 1: cells added, removed, nets rerouted | at most 12, 8, 16 (derived) | 4, 0, 16; no clock net or other net changed; every other figure as release 1.0's | eco1-1 |
 | Hand-off views read back | every view | passes: the chip harness, clocked at the block's mean arrivals, meets every port budget at the slow, typical and fast corners | own-14 |
 
 ## Status
@@ -88,7 +111,17 @@ and their read-back check; `make signoff`; the project's own checks; `make ci`, 
 function checks beside the flow through placement; and release 1.0. On final-16 every sign-off
 check passes but the mutants (signoff-18), and every own check passes (own-14).
 
+Closed since release 1.0: the monitor bench of the specification's power and unit rules; ECO 1's
+patch, stage, configuration, sign-off and views; the power account at three corners in the
+integration notes.
+
 Open, with its figure in signoff/pending:
+
+* Release 1.1: the whole `make signoff` from a clean checkout with an empty build folder, which
+  builds release 1.0, then ECO 1, and runs both sign-offs and the own checks, has not run on one
+  commit (about five hours).
+* ECO 1's mutant draw, the same 25 of 30 with the same five survivors as below (run eco1-1,
+  pending row `tetbury_ce_eco1:mutants:all`).
 
 * The whole-design mutant draw at 25 of 30 (83%, at least 85%; run mutants-5 on release 1.0's RTL).
   None of the five survivors changes a port. Survivor 11 is a plain miss: the sign-off's analysis
@@ -99,6 +132,15 @@ Open, with its figure in signoff/pending:
   keeps the block from sign-off and fails the release bars.
 
 Weak points, none of them a failed check:
+
+* The flow's fast extraction (final_fast.spef, also in the views) holds 0.786 times the nominal
+  capacitance instead of 0.88, because flow/extract.tcl scales each corner against the one before
+  it while adjust_rc starts again from the extraction. The sign-off extracts its own parasitics, so
+  its figures are not affected; the flow's fast timing and the fast views are. It is a release 1.0
+  script and was not changed.
+* The SRAMs' power rests on scalar access energies, so its figures are estimates, and the sign-off's
+  power figure counts them lower than the accesses that the simulation sees (integration notes,
+  Power).
 
 * clk_core's insertion delay is 10 ps under its limit, at the transform engine's registers, whose
   branch has no balancing cell left to take out; its depth is the one that the library's fanout limit
@@ -122,8 +164,11 @@ off.
 | `make eco1-src` | ECO 1's patched copy of rtl/ and tb/ (`eco/eco1.patch`) with its design.json, in `build/tetbury_ce/eco1/src` |
 | `make synth`, `floorplan`, `scan`, `pdn`, `place`, `cts`, `grt`, `route`, `final`, `gds` | the flow up to each stage; a stage is redone only when the content of its inputs changes |
 | `make eco`, `make clock_eco`, `make eco2`, `make hold`, `make antenna` | the ECO stage's two rounds on the routed database with the clock ECO between them (clk_core's insertion delay), then hold in func at the fast corner alone as the sign-off times it, then antenna rounds until OpenROAD's check finds none; `final` takes its views from the last |
-| `make views` | the views for chip integration (GDS, abstract, netlists, Liberty, parasitics and the clocks' mean arrivals at three corners, constraints of both modes) in `build/tetbury_ce/views`, from the final database and GDS |
-| `make signoff` | every stage to GDS and the views, then the whole `signoff` run and the project's own checks side by side, each run even when another fails (`SIGNOFF_JOBS` sets the command's parallel checks, 6 by default) |
+| `make eco1-synth`, `make eco1`, `make eco1-gds` | ECO 1: the patched copy synthesized and compared with release 1.0's netlist, the stage on release 1.0's final database, and its GDS, in `build/tetbury_ce/eco1` |
+| `make views-1.0` | release 1.0's views in `build/tetbury_ce/views` |
+| `make power-table` | workload and idle power at three corners from a gate-level simulation of the final netlist, in `build/own/power_table` (about 20 minutes) |
+| `make views` | release 1.1's views, from ECO 1's database, in `build/tetbury_ce/eco1/release/views`; otherwise as release 1.0's: the views for chip integration (GDS, abstract, netlists, Liberty, parasitics and the clocks' mean arrivals at three corners, constraints of both modes) in `build/tetbury_ce/views`, from the final database and GDS |
+| `make signoff` | release 1.0 to GDS and its views, then ECO 1 and release 1.1's views; then the whole `signoff` run and the project's own checks side by side on release 1.0, and the same with ECO 1's configuration on release 1.1 (`SIGNOFF_JOBS` sets the command's parallel checks, 6 by default); each part runs even when another fails |
 | `make release` | every stage to GDS and the views, then `signoff run --release`, whose bars leave nothing open |
 | `python3 model/generate_cases.py` | rewrites the test cases in `tests/cases/` |
 | `python3 model/check_model.py` | checks the model and that the committed cases are current |
