@@ -1259,3 +1259,69 @@ are beside this file. layout.png is the routed picture of final-16, release 1.0'
      -
      - rc 0 in 1,264 s, beside the flow's hold stage and the ECO 1 trials; mutants 1,054 s, open on their pending row; RULES PASS; ECO 1's design 14 of 14 and bench 16 of 16
      -
+   * - final-17, views-9
+     - release 1.0 (flow of b12da62, working tree at 154dd9a)
+     - ``make gds views`` from an empty build folder, 8 threads, 15:54 to 19:31 beside other runs
+     - +0.110 ns
+     - 0.000
+     - +0.055 ns (flow's two-corner report)
+     -
+     -
+     - 151,022 cells in the database
+     - every stage rebuilt; power-1 reads the same figures as signoff-18 on final-16
+     -
+   * - power-1
+     - final-17
+     - ``signoff run --only power`` (-j 4), 452 s
+     -
+     -
+     -
+     -
+     -
+     -
+     - 101.98 mW: sequential 46.61, combinational 21.86, clock network 25.87, SRAMs 7.65, leakage 0.044
+     - integration.rst, Power
+   * - power-table-1
+     - final-17, commit 2259827's script
+     - ``make power-table``: the bench on the RTL and on the final netlist, OpenSTA at three corners, 1,153 s
+     -
+     -
+     -
+     -
+     -
+     -
+     - typical workload 112.48 mW (cells 94.33, SRAMs 18.15 estimate), slow 92.76, fast 138.10; idle 5.74% to 5.83% of workload cell power; the check fails with --limit 1 as it should
+     - integration.rst, Power
+   * - eco1-stage-1
+     - ECO 1's patch, scripts of b5f019a
+     - ``make eco1 eco1-gds`` on final-17, 8 threads, 17 minutes
+     - +0.110 ns
+     - 0.000
+     - +0.055 ns
+     -
+     - 0 router violations
+     - 4 sg13g2_a21o_1 added, 0 removed, 16 nets rerouted, 0 other nets or clock nets changed
+     - patched database proved equal to the patched synthesis at 57,917 endpoints
+     - eco1.rst
+   * - views-10, own-eco1-1
+     - as eco1-stage-1
+     - ``make views`` (release 1.1's views) and the own checks on ECO 1's database, 4 threads
+     -
+     -
+     -
+     -
+     -
+     -
+     - views check passes; clk_core insertion 2.990 ns, skew 0.330 ns, crossing skew 0.342 ns; scan shift passes on 8 chains; reset check passes on the patched RTL; floorplan check passes
+     - eco1.rst
+   * - eco1-1
+     - ECO 1 (b5f019a)
+     - ``signoff run signoff/tetbury_ce_eco1.toml -j 6 --record``, 3,500 s beside other runs
+     - +0.110 ns
+     -
+     - +0.043 ns
+     -
+     - 0 markers (main rules; extra rules left out; density not checked)
+     - cells_added 4, cells_removed 0, nets_rerouted 16
+     - SIGNOFF OPEN: 29 checks pass, frozen and goals among them; the mutants open (25 of 30, the same five survivors); rebuilt, levels, faults and record not applicable
+     - eco1.rst
