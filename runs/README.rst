@@ -1267,13 +1267,11 @@ are beside this file. layout.png is the routed picture of final-16, release 1.0'
      - +0.055 ns (flow's two-corner report)
      -
      -
-     - 151,022 cells in the database
-     - every stage rebuilt; power-1 reads the same figures as signoff-18 on final-16
+     - 151,022 cells in the database; every stage rebuilt; power-1 reads the same figures as signoff-18 on final-16
      -
    * - power-1
      - final-17
      - ``signoff run --only power`` (-j 4), 452 s
-     -
      -
      -
      -
@@ -1289,7 +1287,6 @@ are beside this file. layout.png is the routed picture of final-16, release 1.0'
      -
      -
      -
-     -
      - typical workload 112.48 mW (cells 94.33, SRAMs 18.15 estimate), slow 92.76, fast 138.10; idle 5.74% to 5.83% of workload cell power; the check fails with --limit 1 as it should
      - integration.rst, Power
    * - eco1-stage-1
@@ -1300,13 +1297,11 @@ are beside this file. layout.png is the routed picture of final-16, release 1.0'
      - +0.055 ns
      -
      - 0 router violations
-     - 4 sg13g2_a21o_1 added, 0 removed, 16 nets rerouted, 0 other nets or clock nets changed
-     - patched database proved equal to the patched synthesis at 57,917 endpoints
+     - 4 sg13g2_a21o_1 added, 0 removed, 16 nets rerouted, 0 other nets or clock nets changed; patched database proved equal to the patched synthesis at 57,917 endpoints
      - eco1.rst
    * - views-10, own-eco1-1
      - as eco1-stage-1
      - ``make views`` (release 1.1's views) and the own checks on ECO 1's database, 4 threads
-     -
      -
      -
      -
@@ -1322,6 +1317,5 @@ are beside this file. layout.png is the routed picture of final-16, release 1.0'
      - +0.043 ns
      -
      - 0 markers (main rules; extra rules left out; density not checked)
-     - cells_added 4, cells_removed 0, nets_rerouted 16
-     - SIGNOFF OPEN: 29 checks pass, frozen and goals among them; the mutants open (25 of 30, the same five survivors); rebuilt, levels, faults and record not applicable
+     - cells_added 4, cells_removed 0, nets_rerouted 16; SIGNOFF OPEN: 29 checks pass, frozen and goals among them; the mutants open (25 of 30, the same five survivors); rebuilt, levels, faults and record not applicable
      - eco1.rst

@@ -1,6 +1,6 @@
-=====================================
+=======================================
 ECO 1: a clearing write keeps its event
-=====================================
+=======================================
 
 ECO 1 changes how a register write that clears an event counter meets an event in the same core
 cycle. In release 1.0 the write clears FRAMES_DONE, FRAMES_DROPPED, PHASE_MISMATCHES or
