@@ -92,7 +92,7 @@ Run eco1-stage-1
 ================
 
 Run eco1-stage-1 (commit b5f019a's scripts, 8 threads, 17 minutes, with release 1.0's final database
-rebuilt from an empty build folder in this session) gave the derived patch:
+rebuilt from an empty build folder as final-17) gave the derived patch:
 
 .. code-block:: text
 
@@ -219,4 +219,4 @@ Not run for ECO 1: the release bars (``signoff run --release``) and the power ta
 Release 1.1 is not yet made: the whole ``make signoff`` from a clean checkout with an empty build
 folder, which builds release 1.0 and then the ECO and runs both sign-offs, has not been run on one
 commit. The database of eco1-stage-1 was built on a build folder whose release 1.0 stages were
-rebuilt from empty in the same session, with the flow of release 1.0.
+rebuilt from empty as final-17, with the flow of release 1.0.
