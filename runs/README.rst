@@ -1319,3 +1319,13 @@ are beside this file. layout.png is the routed picture of final-16, release 1.0'
      - 0 markers (main rules; extra rules left out; density not checked)
      - cells_added 4, cells_removed 0, nets_rerouted 16; SIGNOFF OPEN: 29 checks pass, frozen and goals among them; the mutants open (25 of 30, the same five survivors); rebuilt, levels, faults and record not applicable
      - eco1.rst
+   * - ci-16
+     - e31fb6a, clean clone
+     - .ci/run: function checks, model, flow through placement, early check, floorplan and chain check, the monitor bench, and ECO 1's design and bench checks
+     -
+     -
+     -
+     -
+     -
+     - rc 0 in 924 s, alone; mutants open on their pending row; RULES PASS; ECO 1's design 14 of 14 and bench 16 of 16
+     -
