@@ -190,9 +190,9 @@ eco1-gds: $(ECO1)/eco1.gds
 
 # Release 1.0's files are read and hashed, never made: every stamp holds THREADS, so a prerequisite on
 # them would rebuild the release from synthesis whenever THREADS differs from its build's.
-# The patched file list is read once the patched copy exists.
-INPUTS_eco1/synth = flow/config.mk $(DESIGN_JSON) $(BUILD)/synth/1_2_yosys.v $(ECO1_JSON) \
-	$(if $(wildcard $(ECO1_JSON)),$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(ECO1_JSON)))
+# The patched copy is hashed through its own sources, the patch and release 1.0's RTL and bench, which
+# exist before make runs.
+INPUTS_eco1/synth = flow/config.mk $(DESIGN_JSON) $(BUILD)/synth/1_2_yosys.v $(ECO1_JSON) $(INPUTS_eco1)
 $(ECO1)/synth/inputs.sha: $(ECO1_JSON)
 
 # every module outside the changed sources must come out of synthesis exactly as in release 1.0's netlist
