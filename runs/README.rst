@@ -1239,6 +1239,16 @@ are beside this file. layout.png is the routed picture of final-16, release 1.0'
      -
      - the same verdicts; the analyses' CPU limits did not change with the patience, so the run was not kept
      - mutants.rst
+   * - mutants-7
+     - c9e4ae5 (release 1.0's RTL), signoff 1.6d
+     - the mutants check alone (``--only mutants``, -j 4), 980 s, beside the release 1.1 run
+     -
+     -
+     -
+     -
+     -
+     - the same as mutants-5: 25 of 30, the same five survivors, the proof logs empty, 11 and 30 decided by the set-aside analysis, 6, 17 and 31 undecided; the 'tool:' parts stay
+     - mutants.rst
    * - rules-1
      - 692bf29
      - ``make rules-survivors`` (-j 4, 531 s), then ``make rules`` (108 s), beside the flow

@@ -257,6 +257,15 @@ verdict was the same (11 and 30 decided in frames 15 and 9, the other logs again
 verdict, for example ``... 58 622 299 509 46.26 sec`` for 31). The run took 750 s. It was not kept,
 and the configuration's patience stays 4.
 
+Run mutants-7 tried the 'tool:' parts again on a new machine (``signoff run
+signoff/tetbury_ce.toml --only mutants -j 4``, signoff 1.6d as in mutants-5, commit c9e4ae5, 980 s
+beside the flow). The draw, the verdict and the five survivors were the same: 25 of 30, one more
+proved equivalent and one set aside. The command lines are unchanged (``prlimit --cpu=20`` for the
+proof, ``--cpu=40`` for the set-aside analysis). The proof logs of all five are again empty;
+the set-aside analysis again decided 11 (frame 15) and 30 (frame 9), and stopped without a verdict
+for 6, 17 and 31, whose logs end ``... 32  1155     17.14 sec``, ``... 553  1577     29.42 sec`` and
+``... 648    348   511     35.30 sec``. The 'tool:' parts of the pending row therefore stay.
+
 Each survivor read again
 ------------------------
 
