@@ -1339,3 +1339,13 @@ are beside this file. layout.png is the routed picture of final-16, release 1.0'
      -
      - rc 0 in 924 s, alone; mutants open on their pending row; RULES PASS; ECO 1's design 14 of 14 and bench 16 of 16
      -
+   * - ci-17
+     - 4acd06d, clean clone
+     - .ci/run: function checks, model, flow through placement, early check, floorplan and chain check, the monitor bench, and ECO 1's design and bench checks on its patched copy
+     -
+     -
+     -
+     -
+     -
+     - rc 0 in 775 s at a lower priority beside the release 1.1 run's flow; mutants 769 s, open on their pending row; RULES PASS; ECO 1's design 14 of 14 and bench 16 of 16
+     -
