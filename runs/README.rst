@@ -1349,3 +1349,33 @@ are beside this file. layout.png is the routed picture of final-16, release 1.0'
      -
      - rc 0 in 775 s at a lower priority beside the release 1.1 run's flow; mutants 769 s, open on their pending row; RULES PASS; ECO 1's design 14 of 14 and bench 16 of 16
      -
+   * - signoff-19 (final-18, views-11, eco1-stage-2, views-12)
+     - c9e4ae5, clean clone, empty build folder
+     - ``make signoff`` with ``--record`` for both configurations, 8 threads: release 1.0 from synthesis to GDS (final-18, 2 h 42 min), its views, ECO 1's stage (25 min) and release 1.1's views; 4 h 53 min (17,578 s) in all
+     - +0.110 ns
+     -
+     - +0.043 ns
+     -
+     - 0 markers (main rules; extra rules left out; density not checked)
+     - release 1.1: ECO 1 made the same four gates on the same nets as eco1-stage-1; make's exit status 0
+     - release_1_1.rst
+   * - signoff-19a, own-15, rules-2
+     - as signoff-19, release 1.0's configuration on final-18
+     - the whole sign-off (-j 6) beside the own checks and the monitor bench, 52 minutes
+     - +0.110 ns
+     -
+     - +0.043 ns
+     -
+     - 0 markers
+     - SIGNOFF OPEN: 28 checks pass, the lock among them, the mutants open; every own check passes (clk_core insertion 2.990 ns); RULES PASS; the 18 recorded figures equal signoff-18's
+     - release_1_1.rst
+   * - eco1-2, own-eco1-2
+     - as signoff-19, ECO 1's configuration on release 1.1's database
+     - the whole sign-off (-j 6) beside the own checks on release 1.1, 48 minutes
+     - +0.110 ns
+     -
+     - +0.043 ns
+     -
+     - 0 markers
+     - SIGNOFF OPEN: 29 checks pass, lock, frozen and goals among them (cells added 4, removed 0, moved 0, nets rerouted 16), the mutants open on the same five survivors; every own check passes
+     - release_1_1.rst

@@ -216,7 +216,12 @@ patched RTL, the floorplan check and the views' read-back on release 1.1's views
      - 25 of 30, the same five survivors
 
 Not run for ECO 1: the release bars (``signoff run --release``) and the power table at three corners.
-Release 1.1 is not yet made: the whole ``make signoff`` from a clean checkout with an empty build
-folder, which builds release 1.0 and then the ECO and runs both sign-offs, has not been run on one
-commit. The database of eco1-stage-1 was built on a build folder whose release 1.0 stages were
-rebuilt from empty as final-17, with the flow of release 1.0.
+
+Release 1.1
+===========
+
+Release 1.1 is commit c9e4ae5. Run signoff-19, ``make signoff`` on a clean clone of that commit with
+an empty build folder, rebuilt release 1.0, ran this stage on it (eco1-stage-2: the same four gates
+on the same nets, 16 nets rerouted, no other wire changed) and both sign-offs. ECO 1's sign-off
+(eco1-2) gave SIGNOFF OPEN with the same figures as eco1-1; release_1_1.rst is the record, with the
+before-and-after table.

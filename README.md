@@ -27,64 +27,72 @@ with, and the record's figures are written, not compared). Every own check passe
 status was 0. `signoff run --release` then ran on the same build with the lock beside it (run
 release-3): SIGNOFF FAIL, on the mutants alone; 29 checks pass, the lock check among them, and frozen, rebuilt, levels and faults are not applicable, in 53 minutes. runs/release.rst is the release record, with what was not run.
 
-## ECO 1 and release 1.1
+## Release 1.1, with ECO 1: the release to hand off
 
-ECO 1 changes one rule of the register port: a write that clears FRAMES_DONE, FRAMES_DROPPED,
+Release 1.1 is commit c9e4ae5, and it is the one to hand off. It is release 1.0 with ECO 1, which
+changes one rule of the register port: a write that clears FRAMES_DONE, FRAMES_DROPPED,
 PHASE_MISMATCHES or REALIGNMENTS in the cycle of an event now keeps that event, so the counter reads
 1 (the interface document's "Where requests meet"). Release 1.0's RTL and scripts are unchanged; the
 change is the patch eco/eco1.patch, which make applies to a copy, and the stage `make eco1` on
-release 1.0's final database. It added four sg13g2_a21o_1 gates, removed none, moved no cell and
-rerouted 16 nets, no clock net among them, exactly as derived beforehand (runs/eco1.rst). ECO 1's own
-configuration, signoff/tetbury_ce_eco1.toml, with the same locked limits and a [frozen] table
-against release 1.0's final database, gives SIGNOFF OPEN (run eco1-1): 29 checks pass and the
-mutants are open, on the same five survivors as release 1.0. Every own check passes on it
-(own-eco1-1). `make views` now writes the views of ECO 1's database, which is the one to hand off;
-`make views-1.0` writes release 1.0's.
+release 1.0's final database. **The block is not signed off**: the same item as in release 1.0 stays
+open, the whole-design mutant draw at 25 of 30.
 
-Release 1.1 is not yet made: no whole `make signoff` from a clean checkout with an empty build folder
-has run on one commit since ECO 1 was added. Until then release 1.0 (commit b12da62) is the last
-release, and ECO 1's database and views come from the scripts of commit b5f019a.
+On a clean clone of c9e4ae5 with an empty build folder and the lock beside it, `make signoff` with
+`--record` (run signoff-19) rebuilt release 1.0 from synthesis to GDS at 8 threads (final-18, 2 h 42
+min), wrote its views, ran ECO 1 on its final database (eco1-stage-2, 25 minutes with the patched
+copy's synthesis) and wrote release 1.1's views; then it ran release 1.0's whole sign-off beside the
+own checks and the monitor bench, and ECO 1's whole sign-off beside the own checks on release 1.1.
+It took 4 h 53 min (17,578 s). Release 1.0's sign-off (signoff-19a) gave SIGNOFF OPEN: 28 checks
+pass, the lock among them, and the mutants are open. ECO 1's sign-off (eco1-2) gave **SIGNOFF OPEN**:
+29 checks pass, lock, frozen and goals among them, and the mutants are open on the same five
+survivors. Every own check passed on both releases (own-15, own-eco1-2), the monitor bench passed
+(rules-2), and make's exit status was 0. runs/release_1_1.rst is the release record, with the
+before-and-after table and what was not run; runs/eco1.rst derives the change and describes the stage.
+
+ECO 1 added four sg13g2_a21o_1 gates, removed none, moved no cell and rerouted 16 nets, no clock net
+among them, as derived before its first run (4 added, 0 removed, 16 rerouted). It is a functional
+ECO: release 1.0 has no spare cells. `make views` writes release 1.1's views from ECO 1's database;
+`make views-1.0` writes release 1.0's.
 
 ## Targets and results
 
-Every figure below comes from release 1.0's build, final-16 (commit b12da62, the RTL of commit
-9ee9809), unless its run is named otherwise, and names the run that measured it. final-17 is the
-same flow rebuilt from an empty build folder at commit 154dd9a; power-1 read the same 101.98 mW on
-it as signoff-18 on final-16. The power rows come from final-17 and commit 2259827's scripts, ECO 1's row from commit b5f019a.
-ECO 1's sign-off (eco1-1) read the same setup, hold, clock, IR, DRC, LVS and antenna figures as
-release 1.0's.
+Release 1.0's column gives the figures of its release build, final-16 (commit b12da62, the RTL of
+commit 9ee9809), and release 1.1's those of ECO 1's database in run signoff-19 (commit c9e4ae5),
+unless another run is named; each names its run. In signoff-19, release 1.0 rebuilt as final-18
+gave the same figures as final-16 (signoff-19a, own-15). The power table comes from final-17 (release
+1.0 rebuilt at commit 154dd9a) and commit 2259827's scripts.
 
-| Target | Limit | Result | Run |
-|---|---|---|---|
-| Frame with one refinement, sample 254 of the next header to the last soft symbol | at most 52,000 core cycles | 48,650 | signoff-18 |
-| Bit-exact output against the reference model | every soft symbol and channel state | every bench run and case passes | signoff-18 |
-| Gate-level simulation, zero delay | every run on both netlists | 24 of 24 | signoff-18 |
-| Coverage of the RTL | 90% of lines and branches | 95.47% of lines, 90.39% of branches | signoff-18 |
-| Mutants caught | 85% of 30, 70% of 20 | 25 of 30 (83%), open (11 a plain miss; 6, 17, 30 and 31 undecided by the command's analyses, 'tool:'); control logic 14 of 20 (70%), passes | signoff-18, mutants-5 |
-| The specification's power and unit rules, monitor bench | every run passes; each survivor fails it | passes; catches all five survivors | rules-1 |
-| Setup, extracted | 0 ns or more | func +0.110 ns slow, +3.962 typical, +4.247 fast; shift +16.405, +17.273, +17.775 | signoff-18 |
-| Hold, extracted | 0 ns or more | func +0.140 ns slow, +0.116 typical, +0.043 fast; shift +0.140, +0.116, +0.043 | signoff-18 |
-| Slew, capacitance and fanout limits | none over | 0 pins over at every corner in both modes | signoff-18 |
-| Insertion delay, clk_core | at most 3.0 ns | 2.990 ns, at the transform engine's registers | own-14 |
-| Insertion delay, clk_half and clk_qtr, from the clk_core pin | at most 3.6 ns | 2.809 and 2.725 ns | own-14 |
-| Skew within clk_core | at most 0.5 ns | 0.330 ns | own-14 |
-| Skew within clk_half and clk_qtr | at most 0.5 ns | 0.134 and 0.169 ns | own-14 |
-| Skew between core and divided arrivals at the crossing register pairs | at most 0.6 ns | 0.342 ns | own-14 |
-| Clock slew, port skew | 150 ps at the typical corner; registers on port paths within 3% of the period of their mean (1.2 ns in shift) | passes: clock slew 49 ps; port skew at most 0.107 ns in func, 0.557 ns in shift at the slow corner | signoff-18 |
-| Detailed routing, Metal2 to Metal5 | no violation, no open net | 0 violations, 0 of 151,726 signal nets open, 0 shorts | signoff-18 |
-| LVS | no mismatch | passes: 894,718 instances, 151,728 nets and 165 ports compared; the SRAM macros are the kit's black boxes | signoff-18 |
-| Antennas | none | 0 nets | signoff-18 |
-| DRC | no marker | 0 markers (590 rules; the kit's extra rules left out above 10,000 cells, density not checked) | signoff-18 |
-| Scan chains | eight, none ending on a synchronizer's first stage | eight: six of 2,940 flops, one of 562 with one lockup latch, one of 50; shift simulation passes on the final netlist; crossings check passes | own-14, signoff-18 |
-| Control outputs known after reset, four-state simulation of the RTL | no X or Z | dmp_valid, dmp_first, reg_ack known | own-14 |
-| Utilization at the floorplan, aspect ratio | 52%, 1.4:1 | 51.97%, 1.399 | own-14 |
-| Cells | setting 235,000 (twice the measured size); the size check allows 352,500 | 117,521 with buffers and ties aside (132,816 synthesized), passes | signoff-18 |
-| Outline | frozen at the die of final-6, at most 8,370,000 um2 | 3,408.96 x 2,453.22 um (8,362,929 um2), passes | signoff-18 |
-| Idle power, standard cells, extracted | at most 15% of full load | 5.74% at the slow corner, with gate-level activity on every pin (5.77% typical, 5.83% fast) | power-table-1 |
-| Static IR drop | at most 3% per rail | 0.047% on VDD (0.558 mV), 0.042% on VSS (0.50 mV), fed only where the chip's TopMetal2 straps (150 um pitch) cross the TopMetal1 stripes | signoff-18 |
-| Power, workload run, cells and SRAMs, typical corner | none stated | 112.5 mW with the SRAMs' accesses counted (92.8 slow, 138.1 fast; SRAM part an estimate); the sign-off's 101.98 mW takes the SRAMs at OpenSTA's 7.65 mW (see the integration notes' Power section) | power-table-1, power-1 |
-| ECO 1: cells added, removed, nets rerouted | at most 12, 8, 16 (derived) | 4, 0, 16; no clock net or other net changed; every other figure as release 1.0's | eco1-1 |
-| Hand-off views read back | every view | passes: the chip harness, clocked at the block's mean arrivals, meets every port budget at the slow, typical and fast corners | own-14 |
+| Target | Limit | Release 1.0 | Release 1.1 (ECO 1) | Runs, 1.0; 1.1 |
+|---|---|---|---|---|
+| Frame with one refinement, sample 254 of the next header to the last soft symbol | at most 52,000 core cycles | 48,650 | 48,650 | signoff-18; eco1-2 |
+| Bit-exact output against the reference model | every soft symbol and channel state | every bench run and case passes | every bench run and case passes, ECO 1's new case among them | signoff-18; eco1-2 |
+| Gate-level simulation, zero delay | every run on both netlists | 24 of 24 | 24 of 24 | signoff-18; eco1-2 |
+| Coverage of the RTL | 90% of lines and branches | 95.47% of lines, 90.39% of branches | 95.47% of lines, 90.39% of branches | signoff-18; eco1-2 |
+| Mutants caught | 85% of 30, 70% of 20 | 25 of 30 (83%), open (11 a plain miss; 6, 17, 30 and 31 undecided by the command's analyses, 'tool:'); control logic 14 of 20 (70%), passes | 25 of 30 (83%), open, the same five survivors; control logic 14 of 20, passes | signoff-18, mutants-5, mutants-7; eco1-2 |
+| The specification's power and unit rules, monitor bench | every run passes; each survivor fails it | passes; catches all five survivors | not run on the patched RTL (ECO 1 changes only counter bits that no rule reads) | rules-1, rules-2; none |
+| Setup, extracted | 0 ns or more | func +0.110 ns slow, +3.962 typical, +4.247 fast; shift +16.405, +17.273, +17.775 | func +0.110 ns slow, +3.962 typical, +4.247 fast; shift +16.405, +17.273, +17.775 | signoff-18; eco1-2 |
+| Hold, extracted | 0 ns or more | func +0.140 ns slow, +0.116 typical, +0.043 fast; shift +0.140, +0.116, +0.043 | func +0.140 ns slow, +0.116 typical, +0.043 fast; shift +0.140, +0.116, +0.043 | signoff-18; eco1-2 |
+| Slew, capacitance and fanout limits | none over | 0 pins over at every corner in both modes | 0 pins over at every corner in both modes | signoff-18; eco1-2 |
+| Insertion delay, clk_core | at most 3.0 ns | 2.990 ns, at the transform engine's registers | 2.990 ns, at the same registers | own-14; own-eco1-2 |
+| Insertion delay, clk_half and clk_qtr, from the clk_core pin | at most 3.6 ns | 2.809 and 2.725 ns | 2.809 and 2.725 ns | own-14; own-eco1-2 |
+| Skew within clk_core | at most 0.5 ns | 0.330 ns | 0.330 ns | own-14; own-eco1-2 |
+| Skew within clk_half and clk_qtr | at most 0.5 ns | 0.134 and 0.169 ns | 0.134 and 0.169 ns | own-14; own-eco1-2 |
+| Skew between core and divided arrivals at the crossing register pairs | at most 0.6 ns | 0.342 ns | 0.342 ns | own-14; own-eco1-2 |
+| Clock slew, port skew | 150 ps at the typical corner; registers on port paths within 3% of the period of their mean (1.2 ns in shift) | passes: clock slew 49 ps; port skew at most 0.107 ns in func, 0.557 ns in shift at the slow corner | passes: clock slew 49 ps; port skew at most 0.557 ns in shift at the slow corner | signoff-18; eco1-2 |
+| Detailed routing, Metal2 to Metal5 | no violation, no open net | 0 violations, 0 of 151,726 signal nets open, 0 shorts | 0 violations, 0 of 151,730 signal nets open, 0 shorts | signoff-18; eco1-2 |
+| LVS | no mismatch | passes: 894,718 instances, 151,728 nets and 165 ports compared; the SRAM macros are the kit's black boxes | passes: 894,710 instances (4 gates added, 12 fill cells fewer), 151,732 nets and 165 ports compared | signoff-18; eco1-2 |
+| Antennas | none | 0 nets | 0 nets | signoff-18; eco1-2 |
+| DRC | no marker | 0 markers (590 rules; the kit's extra rules left out above 10,000 cells, density not checked) | 0 markers (590 rules; the same rules left out) | signoff-18; eco1-2 |
+| Scan chains | eight, none ending on a synchronizer's first stage | eight: six of 2,940 flops, one of 562 with one lockup latch, one of 50; shift simulation passes on the final netlist; crossings check passes | the same eight; shift simulation passes on release 1.1's netlist; crossings check passes | own-14, signoff-18; own-eco1-2, eco1-2 |
+| Control outputs known after reset, four-state simulation of the RTL | no X or Z | dmp_valid, dmp_first, reg_ack known | the same, on the patched RTL | own-14; own-eco1-2 |
+| Utilization at the floorplan, aspect ratio | 52%, 1.4:1 | 51.97%, 1.399 | 51.97%, 1.399 (ECO 1 keeps release 1.0's floorplan) | own-14; own-eco1-2 |
+| Cells | setting 235,000 (twice the measured size); the size check allows 352,500 | 117,521 with buffers and ties aside (132,816 synthesized), passes | 117,521 by the size check's count, 154,924 placed (4 more than release 1.0's 154,920), passes | signoff-18; eco1-2 |
+| Outline | frozen at the die of final-6, at most 8,370,000 um2 | 3,408.96 x 2,453.22 um (8,362,929 um2), passes | the same; the frozen check finds no change to ports, pins, pin order, outline, clock tree or placement | signoff-18; eco1-2 |
+| Idle power, standard cells, extracted | at most 15% of full load | 5.74% at the slow corner, with gate-level activity on every pin (5.77% typical, 5.83% fast) | 5.74% at the slow corner (workload 92.764 mW at slow, 0.0002 mW under release 1.0's in the same run) | power-table-1; own-eco1-2 |
+| Static IR drop | at most 3% per rail | 0.047% on VDD (0.558 mV), 0.042% on VSS (0.50 mV), fed only where the chip's TopMetal2 straps (150 um pitch) cross the TopMetal1 stripes | 0.047% on VDD (0.558 mV), 0.042% on VSS (0.50 mV) | signoff-18; eco1-2 |
+| Power, workload run, cells and SRAMs, typical corner | none stated | 112.5 mW with the SRAMs' accesses counted (92.8 slow, 138.1 fast; SRAM part an estimate); the sign-off's 101.98 mW takes the SRAMs at OpenSTA's 7.65 mW (see the integration notes' Power section) | the sign-off's 101.98 mW; the power table was not run | power-table-1, power-1; eco1-2 |
+| ECO 1: cells added, removed, moved, resized; nets rerouted | at most 12, 8 added and removed, 16 nets (derived) |  | 4, 0, 0, 0; 16 nets, no clock net or other net's wires changed | eco1-2, eco1-stage-2 |
+| Hand-off views read back | every view | passes: the chip harness, clocked at the block's mean arrivals, meets every port budget at the slow, typical and fast corners | passes, on release 1.1's views | own-14; own-eco1-2 |
 
 ## Status
 
@@ -113,14 +121,11 @@ check passes but the mutants (signoff-18), and every own check passes (own-14).
 
 Closed since release 1.0: the monitor bench of the specification's power and unit rules; ECO 1's
 patch, stage, configuration, sign-off and views; the power account at three corners in the
-integration notes.
+integration notes; release 1.1 (commit c9e4ae5, run signoff-19).
 
 Open, with its figure in signoff/pending:
 
-* Release 1.1: the whole `make signoff` from a clean checkout with an empty build folder, which
-  builds release 1.0, then ECO 1, and runs both sign-offs and the own checks, has not run on one
-  commit (about five hours).
-* ECO 1's mutant draw, the same 25 of 30 with the same five survivors as below (run eco1-1,
+* Release 1.1's mutant draw, the same 25 of 30 with the same five survivors as below (run eco1-2,
   pending row `tetbury_ce_eco1:mutants:all`).
 
 * The whole-design mutant draw at 25 of 30 (83%, at least 85%; run mutants-5 on release 1.0's RTL).
@@ -185,7 +190,7 @@ The project's own checks, each of which fails when it can't run:
 | `scripts/check_floorplan.tcl` | utilization, aspect ratio, macro places and keep-outs, pin sides and layers, scan flops and chains |
 | `scripts/views_check.py BUILD OUT` | reads every view back: the GDS in KLayout, the abstract and each corner's Liberty in a chip-level harness against the block's own port timing, both netlists and each SPEF in OpenSTA, and the constraints on the abstract |
 
-`make signoff` and `make release` must run one at a time: side by side on a 47 GB machine the out-of-memory killer stopped both (runs signoff-11 and release-1). From an empty build folder at 8 threads, `make signoff` takes about 4 hours: 2 h 55 min to GDS, then the views and an hour of checks (signoff-18); `make release` on a built folder about an hour.
+`make signoff` and `make release` must run one at a time: side by side on a 47 GB machine the out-of-memory killer stopped both (runs signoff-11 and release-1). From an empty build folder at 8 threads, `make signoff` takes about 5 hours: 2 h 42 min to release 1.0's GDS, the views and ECO 1 in half an hour, then 52 minutes of checks on each release (signoff-19); `make release` on a built folder about an hour.
 
 Build results go to `build/`, which is not committed. OpenROAD reads a stage's script while the stage runs, so
 a script must not be edited until its stage has finished.
