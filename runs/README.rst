@@ -1351,7 +1351,7 @@ are beside this file. layout.png is the routed picture of final-16, release 1.0'
      -
    * - signoff-19 (final-18, views-11, eco1-stage-2, views-12)
      - c9e4ae5, clean clone, empty build folder
-     - ``make signoff`` with ``--record`` for both configurations, 8 threads: release 1.0 from synthesis to GDS (final-18, 2 h 42 min), its views, ECO 1's stage (25 min) and release 1.1's views; 4 h 53 min (17,578 s) in all
+     - ``make signoff`` with ``--record`` for both configurations, 8 threads: release 1.0 from synthesis to GDS (final-18, 2 h 42 min), its views, ECO 1's stage (19 min) and release 1.1's views; 4 h 53 min (17,578 s) in all
      - +0.110 ns
      -
      - +0.043 ns

@@ -6,8 +6,8 @@ Release 1.1 of Tetbury-CE is commit c9e4ae5. It is release 1.0 (commit b12da62) 
 keeps the event of a clearing write's cycle in the four event counters (eco1.rst). It goes out from
 ECO 1's database, which `make signoff` built on a clean clone of that commit with an empty build
 folder, by rebuilding release 1.0 from synthesis to GDS and then running the ECO stage on its final
-database. ECO 1's sign-off gives SIGNOFF OPEN: every check passes but the mutants, whose draw stays at 25 of 30
-against 85%, the one item on its pending list. **The block is not signed off.**
+database. ECO 1's sign-off gives SIGNOFF OPEN: every check passes but the mutants, whose draw stays
+at 25 of 30 against 85%, the one item on its pending list. **The block is not signed off.**
 
 The run
 =======
@@ -15,8 +15,8 @@ The run
 Run signoff-19: ``make signoff THREADS=8 SIGNOFF="signoff run signoff/tetbury_ce.toml --record"
 SIGNOFF_ECO1="signoff run signoff/tetbury_ce_eco1.toml --record"`` on a clean clone of commit
 c9e4ae5, with an empty build folder and the lock beside the clone, alone on the machine but for
-the mutants check of mutants-7 (4 cores, from 0:09 to 0:26) and CI run ci-17 (at a lower
-priority, from 0:30 to 0:43). It took 4 h 53 min (17,578 s), and make's exit status was 0.
+the mutants check of mutants-7 (4 cores, from 0:01 to 0:17) and CI run ci-17 (at a lower
+priority, from 0:28 to 0:41). It took 4 h 53 min (17,578 s), and make's exit status was 0.
 
 .. list-table::
    :header-rows: 1

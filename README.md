@@ -39,7 +39,7 @@ open, the whole-design mutant draw at 25 of 30.
 
 On a clean clone of c9e4ae5 with an empty build folder and the lock beside it, `make signoff` with
 `--record` (run signoff-19) rebuilt release 1.0 from synthesis to GDS at 8 threads (final-18, 2 h 42
-min), wrote its views, ran ECO 1 on its final database (eco1-stage-2, 25 minutes with the patched
+min), wrote its views, ran ECO 1 on its final database (eco1-stage-2, 19 minutes with the patched
 copy's synthesis) and wrote release 1.1's views; then it ran release 1.0's whole sign-off beside the
 own checks and the monitor bench, and ECO 1's whole sign-off beside the own checks on release 1.1.
 It took 4 h 53 min (17,578 s). Release 1.0's sign-off (signoff-19a) gave SIGNOFF OPEN: 28 checks
