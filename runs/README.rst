@@ -1379,3 +1379,13 @@ are beside this file. layout.png is the routed picture of final-16, release 1.0'
      - 0 markers
      - SIGNOFF OPEN: 29 checks pass, lock, frozen and goals among them (cells added 4, removed 0, moved 0, nets rerouted 16), the mutants open on the same five survivors; every own check passes
      - release_1_1.rst
+   * - ci-18
+     - 8bf5e7c, clean clone
+     - .ci/run: function checks, model, flow through placement, early check, floorplan and chain check, the monitor bench, and ECO 1's design and bench checks on its patched copy
+     -
+     -
+     -
+     -
+     -
+     - rc 0 in 785 s, alone; mutants open on their pending row; RULES PASS; ECO 1's design 14 of 14 and bench 16 of 16
+     -
