@@ -1389,3 +1389,13 @@ are beside this file. layout.png is the routed picture of final-16, release 1.0'
      -
      - rc 0 in 785 s, alone; mutants open on their pending row; RULES PASS; ECO 1's design 14 of 14 and bench 16 of 16
      -
+   * - ci-19
+     - 0e97b72, clean clone
+     - .ci/run: function checks, model, flow through placement, early check, floorplan and chain check, the monitor bench, and ECO 1's design and bench checks on its patched copy
+     -
+     -
+     -
+     -
+     -
+     - rc 0 in 770 s, alone; mutants open on their pending row; RULES PASS
+     -
