@@ -48,7 +48,7 @@ INPUTS_clock_eco = flow/clock_eco.tcl flow/eco_extract.tcl flow/eco_cells.tcl fl
 INPUTS_eco2 = $(ECO_SCRIPTS) $(BUILD)/clock_eco/clock_eco.odb
 INPUTS_hold = flow/hold.tcl flow/eco_extract.tcl flow/eco_cells.tcl flow/session.tcl flow/extract.tcl flow/supplies.tcl flow/corners.tcl flow/config.mk $(SDC) $(BUILD)/eco2/eco.odb
 INPUTS_antenna = flow/antenna.tcl flow/eco_cells.tcl flow/supplies.tcl $(BUILD)/hold/hold.odb
-INPUTS_final = flow/final.tcl flow/extract.tcl flow/corners.tcl flow/slack_log.tcl flow/config.mk $(SDC) $(BUILD)/antenna/antenna.odb
+INPUTS_final = flow/final.tcl flow/handoff.tcl flow/extract.tcl flow/corners.tcl flow/slack_log.tcl flow/config.mk $(SDC) $(BUILD)/antenna/antenna.odb
 
 $(BUILD)/floorplan/inputs.sha: $(BUILD)/synth/1_synth.odb
 $(BUILD)/scan/inputs.sha: $(BUILD)/floorplan/floorplan.odb
@@ -64,10 +64,12 @@ $(BUILD)/hold/inputs.sha: $(BUILD)/eco2/eco.odb
 $(BUILD)/antenna/inputs.sha: $(BUILD)/hold/hold.odb
 $(BUILD)/final/inputs.sha: $(BUILD)/antenna/antenna.odb
 
-# a stamp is rewritten only when the hashes differ, so its date moves only then
+# A stamp is rewritten only when the hashes differ, so its date moves only then. Files inside the
+# checkout are named from it, so that a clone in another folder with its build folder beside it redoes
+# nothing.
 $(BUILD)/%/inputs.sha: FORCE
 	@mkdir -p $(@D)
-	@(echo THREADS=$(THREADS); sha256sum $(INPUTS_$*)) > $@.new
+	@(echo THREADS=$(THREADS); sha256sum $(patsubst $(CURDIR)/%,%,$(INPUTS_$*))) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(BUILD)/synth/1_synth.odb: $(BUILD)/synth/inputs.sha
@@ -207,7 +209,8 @@ $(ECO1)/synth/1_synth.odb: $(ECO1)/synth/inputs.sha
 # any other net's wires, the changed nets are routed again in a session that holds every other net as
 # special wiring, and only their wires are taken over. The final netlist is proved against the patched
 # synthesis at every register (equivalence.rpt), and every other net's wires against release 1.0's DEF
-# (wires.rpt).
+# (wires.rpt). The stage folder then keeps the extraction that release 1.1's views take, the lists,
+# scripts and logs that the reports name, and none of the intermediate databases, DEFs and dumps.
 ECO1_BASE ?= $(BUILD)/final/final
 # 0 leaves out the flow's own incremental routing, which only measures how many other nets it moves
 ECO1_PLAIN ?= 1
@@ -217,7 +220,7 @@ ECO1_REGISTERS = 'u_register_port/frames_done[0]' 'u_register_port/frames_droppe
 ECO1_LIBERTY = $(STDCELL_LIB_DIR)/sg13g2_stdcell_slow_1p08V_125C.lib
 ECO1_NETLIST = python3 scripts/eco1_patch.py
 ECO1_WIRES = python3 scripts/eco1_wires.py
-INPUTS_eco1/stage = flow/eco1.tcl flow/eco1_hold.tcl flow/eco1_final.tcl flow/eco1_dump.tcl scripts/eco1_patch.py \
+INPUTS_eco1/stage = flow/eco1.tcl flow/eco1_hold.tcl flow/eco1_final.tcl flow/handoff.tcl flow/eco1_dump.tcl scripts/eco1_patch.py \
 	scripts/eco1_netlist.py scripts/eco1_wires.py flow/eco_cells.tcl flow/session.tcl flow/supplies.tcl flow/extract.tcl \
 	flow/corners.tcl flow/slack_log.tcl flow/config.mk $(SDC) $(ECO1)/synth/1_synth.odb $(ECO1_BASE).odb $(ECO1_BASE).def
 $(ECO1_STAGE)/inputs.sha: $(ECO1)/synth/1_synth.odb
@@ -251,7 +254,8 @@ $(ECO1)/eco1.odb: $(ECO1_STAGE)/inputs.sha
 	$(ECO1_NETLIST) verify --liberty $(ECO1_LIBERTY) --base $(ECO1_STAGE)/eco1.txt --synth $(ECO1_STAGE)/synth.txt \
 		--skip-ports 'scan_out\[\d+\]' --report $(ECO1)/equivalence.rpt; \
 	$(ECO1_NETLIST) sizes --summary $(ECO1_STAGE)/patch.json --place $(ECO1_STAGE)/place.log \
-		--changed $(ECO1_STAGE)/changed_nets.txt --wires $(ECO1)/wires.rpt --plain $(ECO1)/wires_plain.rpt > $(ECO1)/sizes.log
+		--changed $(ECO1_STAGE)/changed_nets.txt --wires $(ECO1)/wires.rpt --plain $(ECO1)/wires_plain.rpt > $(ECO1)/sizes.log; \
+	rm -f $(addprefix $(ECO1_STAGE)/,patched.odb patched.def routed.def held.def base.txt synth.txt eco1.txt)
 
 $(ECO1)/eco1.gds: $(ECO1)/eco1.odb
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/sg13g2.lyt \
@@ -342,14 +346,31 @@ own-idle:
 	python3 scripts/idle_power.py --netlist $(OWN_FROM)/final/final.v --spef $(OWN_FROM)/final/final_slow.spef \
 		--build $(OWN)/idle_power
 
-# workload and idle power at each corner, from a gate-level simulation of the final netlist; the typical
-# extraction is the views' own
+# workload and idle power at each corner, from a gate-level simulation of the final netlist of the
+# release to hand off (POWER_FROM=$(BUILD) for release 1.0's); the typical extraction is the views' own
 .PHONY: power-table
+POWER_FROM ?= $(RELEASE_1_1)
 power-table:
 	mkdir -p $(OWN)
-	python3 scripts/idle_power.py --netlist $(BUILD)/final/final.v \
-		--corner slow --spef $(BUILD)/final/final_slow.spef --corner typ --spef $(VIEWS)/tetbury_ce_typ.spef \
-		--corner fast --spef $(BUILD)/final/final_fast.spef --build $(OWN)/power_table
+	python3 scripts/idle_power.py --netlist $(POWER_FROM)/final/final.v \
+		--corner slow --spef $(POWER_FROM)/final/final_slow.spef --corner typ --spef $(POWER_FROM)/views/tetbury_ce_typ.spef \
+		--corner fast --spef $(POWER_FROM)/final/final_fast.spef --build $(OWN)/power_table
+
+# the fast corner's worst hold slack on the release to hand off, in both modes, with the fast extraction
+# at the closure stages' estimate (0.88 / 1.12) and at the sign-off's scale (0.88)
+.PHONY: fast-hold
+FAST_HOLD_FROM ?= $(RELEASE_1_1)
+fast-hold:
+	rm -rf $(OWN)/fast_hold
+	mkdir -p $(OWN)/fast_hold
+	for run in func:closure:0.88/1.12 func:signoff:0.88 shift:closure:0.88/1.12 shift:signoff:0.88; do \
+		IFS=: read mode name scale <<< "$$run"; \
+		CORNERS=fast FAST_HOLD_DB=$(FAST_HOLD_FROM)/final/final.odb FAST_HOLD_MODE=$$mode FAST_HOLD_SCALE=$$scale \
+			FAST_HOLD_OUT=$(OWN)/fast_hold/$${mode}_$$name $(OPENROAD) flow/fast_hold.tcl \
+			> $(OWN)/fast_hold/$${mode}_$$name.log 2>&1 || exit 1; \
+		grep -q "^worst hold slack at fast" $(OWN)/fast_hold/$${mode}_$$name.txt || exit 1; \
+		echo "$$mode $$name ($$scale): $$(grep '^worst hold slack at fast' $(OWN)/fast_hold/$${mode}_$$name.txt)"; \
+	done | tee $(OWN)/fast_hold.txt
 
 own-clocks:
 	BUILD=$(OWN_FROM) $(OPENROAD) scripts/clock_report.tcl

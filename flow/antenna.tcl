@@ -13,23 +13,13 @@ set diodes [diode_count]
 set found [check_antennas]
 puts "antenna stage: $found nets over the ratio on the ECO's database"
 while {$found > 0 && $rounds < 3} {
-    remove_fillers
-    repair_antennas -iterations 5 -ratio_margin 30
-    filler_placement {sg13g2_fill_1 sg13g2_fill_2}
-    source flow/supplies.tcl
+    antenna_repair
     detailed_route -output_drc $dir/drc.rpt -verbose 1
     incr rounds
     set found [check_antennas]
     puts "antenna stage: round $rounds, $found nets over the ratio"
 }
-check_placement -verbose
-check_antennas -report_file $dir/antenna.rpt
-
-# a net that the router did not reach would be open in the layout
-set open [unrouted_nets]
-if {[llength $open] > 0} {
-    error "antenna stage: [llength $open] nets have no wire, among them [lrange $open 0 9]"
-}
+routed_checks "antenna stage" $dir/antenna.rpt
 
 write_db $dir/antenna.odb
 

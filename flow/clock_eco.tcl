@@ -6,13 +6,8 @@
 # cells, nearest to its gate first, as long as its earliest sink stays no earlier than the domain's
 # earliest, so that the skew within clk_core does not grow. Only the changed clock nets are routed
 # again. The stage runs with CORNERS = slow and the slow extraction of its input.
-source flow/corners.tcl
 source flow/eco_cells.tcl
-read_db $::env(ECO_INPUT)
-set ::clock_tree_built 1
-read_sdc constraints/tetbury_ce.func.sdc
-source flow/session.tcl
-read_spef -corner slow $::env(ECO_DIR)/input_slow.spef
+eco_session $::env(ECO_INPUT) func
 
 # The limit less a margin for the second round's rerouting and the later stages' changes.
 set limit 3.0
@@ -160,18 +155,13 @@ if {[llength $removals] > 0} {
     }
     unroute $changed
     global_route -end_incremental
-    filler_placement {sg13g2_fill_1 sg13g2_fill_2}
-    source flow/supplies.tcl
+    refill
     eco_step "detailed route"
     detailed_route -output_drc $dir/drc.rpt -verbose 1
     check_placement -verbose
 }
 
-# a net that the router did not reach would be open in the layout
-set open [unrouted_nets]
-if {[llength $open] > 0} {
-    error "clock ECO: [llength $open] nets have no wire, among them [lrange $open 0 9]"
-}
+require_wires "clock ECO"
 
 write_db $dir/clock_eco.odb
 note "cells taken out [llength $removals], nets routed again [llength $changed]"

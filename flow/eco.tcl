@@ -1,13 +1,6 @@
-source flow/corners.tcl
 source flow/slack_log.tcl
 source flow/eco_cells.tcl
-read_db $::env(ECO_DIR)/shift.odb
-set ::clock_tree_built 1
-read_sdc constraints/tetbury_ce.func.sdc
-source flow/session.tcl
-foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $::env(ECO_DIR)/input_$corner.spef
-}
+eco_session $::env(ECO_DIR)/shift.odb func
 write_slack_log $::env(ECO_DIR)/before.log
 eco_step "repair"
 
@@ -40,8 +33,7 @@ eco_step "legalize and route"
 set func_nets [place_changed_cells $held]
 unroute $func_nets
 global_route -end_incremental -congestion_report_file $::env(ECO_DIR)/congestion.rpt
-filler_placement {sg13g2_fill_1 sg13g2_fill_2}
-source flow/supplies.tcl
+refill
 eco_step "detailed route"
 detailed_route -output_drc $::env(ECO_DIR)/drc.rpt -verbose 1
 
@@ -52,27 +44,14 @@ detailed_route -output_drc $::env(ECO_DIR)/drc.rpt -verbose 1
 eco_step "antenna round"
 set round 0
 set violations [check_antennas]
-set diodes [diode_count]
-remove_fillers
-repair_antennas -iterations 5 -ratio_margin 30
-set inserted [expr {[diode_count] - $diodes}]
+set inserted [antenna_repair]
 puts "ECO: antenna round: $violations nets over the ratio, $inserted diodes inserted"
-filler_placement {sg13g2_fill_1 sg13g2_fill_2}
-source flow/supplies.tcl
 if {$violations > 0 || $inserted > 0} {
     detailed_route -output_drc $::env(ECO_DIR)/drc.rpt -verbose 1
     incr round
 }
 eco_step "checks"
-
-check_placement -verbose
-check_antennas -report_file $::env(ECO_DIR)/antenna.rpt
-
-# a net that the router did not reach would be open in the layout
-set open [unrouted_nets]
-if {[llength $open] > 0} {
-    error "ECO: [llength $open] nets have no wire, among them [lrange $open 0 9]"
-}
+routed_checks ECO $::env(ECO_DIR)/antenna.rpt
 
 write_db $::env(ECO_DIR)/eco.odb
 

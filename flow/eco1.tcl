@@ -190,12 +190,7 @@ write_def $dir/patched.def
 if {$::env(ECO1_PLAIN)} {
     eco_step "detailed route"
     detailed_route -output_drc $dir/drc.rpt -verbose 1
-    check_placement -verbose
-    check_antennas -report_file $dir/antenna_plain.rpt
-    set open [unrouted_nets]
-    if {[llength $open] > 0} {
-        error "ECO 1: [llength $open] nets have no wire, among them [lrange $open 0 9]"
-    }
+    routed_checks "ECO 1" $dir/antenna_plain.rpt
     write_def $dir/routed.def
 }
 

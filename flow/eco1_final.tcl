@@ -1,6 +1,5 @@
 source flow/corners.tcl
-source flow/slack_log.tcl
-source flow/extract.tcl
+source flow/handoff.tcl
 source flow/eco_cells.tcl
 read_db $::env(ECO1_DIR)/patched.odb
 set dir $::env(ECO1_DIR)
@@ -29,40 +28,11 @@ close $log
 if {[llength $over] > 0} {
     error "ECO 1: rerouted nets over the antenna ratio: $over"
 }
-set open [unrouted_nets]
-if {[llength $open] > 0} {
-    error "ECO 1: [llength $open] nets have no wire, among them [lrange $open 0 9]"
-}
+require_wires "ECO 1"
 
-# Verilog can't hold a net and a cell of one name
-set renamed 0
-foreach net [$block getNets] {
-    if {[$block findInst [$net getName]] ne "NULL"} {
-        $net rename "[$net getName]_net"
-        incr renamed
-    }
-}
-puts "renamed $renamed nets that shared a cell's name"
-
-# views, written ahead of extraction, which drops the router's patches
-write_db $eco1/eco1.odb
-write_def $eco1/eco1.def
-write_verilog $eco1/eco1.v
-write_verilog -include_pwr_gnd $eco1/eco1_pg.v
-
-# timing with extracted parasitics
-set ::clock_tree_built 1
-read_sdc constraints/tetbury_ce.func.sdc
-source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
-extract_corners $dir/eco1
-set report $eco1/timing.rpt
+write_handoff $eco1/eco1
 file delete $eco1/eco1_paths.rpt
-report_checks -path_delay max -corner slow -group_path_count 1 -digits 3 > $report
-report_checks -path_delay min -corner fast -group_path_count 1 -digits 3 >> $report
-report_tns -digits 3 >> $report
-report_wns -digits 3 >> $report
-report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
-report_design_area >> $report
+report_extracted $dir/eco1 $eco1/timing.rpt
 
 # the paths through the new cells
 foreach cell [get_cells eco1_*] {
@@ -74,3 +44,4 @@ foreach cell [get_cells eco1_*] {
     report_checks -through $output -path_delay min -corner fast -digits 3 >> $eco1/eco1_paths.rpt
 }
 write_slack_log $eco1/slack.log
+save_layout $eco1/eco1.png

@@ -111,3 +111,60 @@ proc diode_count {} {
 proc eco_step {name} {
     puts "ECO step: $name at [clock format [clock seconds] -format %H:%M:%S]"
 }
+
+# the routed database in one mode, with the input's extraction at each corner
+proc eco_session {database mode} {
+    uplevel #0 [list source flow/corners.tcl]
+    uplevel #0 [list read_db $database]
+    set ::clock_tree_built 1
+    uplevel #0 [list read_sdc constraints/tetbury_ce.$mode.sdc]
+    uplevel #0 [list source flow/session.tcl]
+    foreach corner $::env(CORNERS) {
+        uplevel #0 [list read_spef -corner $corner $::env(ECO_DIR)/input_$corner.spef]
+    }
+}
+
+# Hold repair inside incremental global routing. The changed nets are returned without wires, and the
+# caller's global_route -end_incremental routes them afresh.
+proc hold_repair {} {
+    remove_fillers
+    global_route -start_incremental
+    set held [hold_cells]
+    repair_timing -hold -hold_margin 0.05
+    set changed [place_changed_cells $held]
+    unroute $changed
+    return $changed
+}
+
+# fill and supplies again
+proc refill {} {
+    filler_placement {sg13g2_fill_1 sg13g2_fill_2}
+    uplevel #0 [list source flow/supplies.tcl]
+}
+
+# one antenna repair with the fill taken out; returns the diodes inserted
+proc antenna_repair {} {
+    set diodes [diode_count]
+    remove_fillers
+    repair_antennas -iterations 5 -ratio_margin 30
+    set inserted [expr {[diode_count] - $diodes}]
+    refill
+    return $inserted
+}
+
+# a net that the router did not reach would be open in the layout
+proc require_wires {stage} {
+    set open [unrouted_nets]
+    if {[llength $open] > 0} {
+        error "$stage: [llength $open] nets have no wire, among them [lrange $open 0 9]"
+    }
+}
+
+# closing checks of a routed database
+proc routed_checks {stage {antenna_report ""}} {
+    check_placement -verbose
+    if {$antenna_report ne ""} {
+        check_antennas -report_file $antenna_report
+    }
+    require_wires $stage
+}

@@ -1,10 +1,5 @@
-source flow/corners.tcl
 source flow/eco_cells.tcl
-read_db $::env(ECO_INPUT)
-set ::clock_tree_built 1
-read_sdc constraints/tetbury_ce.func.sdc
-source flow/session.tcl
-read_spef -corner fast $::env(ECO_DIR)/input_fast.spef
+eco_session $::env(ECO_INPUT) func
 
 # Hold in func at the fast corner alone, as the sign-off times it: one corner a session. With both
 # corners loaded, the port budgets' reference registers and the divided clocks' latency are taken over
@@ -13,24 +8,12 @@ read_spef -corner fast $::env(ECO_DIR)/input_fast.spef
 # CORNERS = fast, so only that corner's libraries and extraction are loaded. Only the repaired nets
 # are routed again.
 eco_step "fast hold repair"
-remove_fillers
-global_route -start_incremental
-set held [hold_cells]
-repair_timing -hold -hold_margin 0.05
-set changed [place_changed_cells $held]
-unroute $changed
+set changed [hold_repair]
 global_route -end_incremental
-filler_placement {sg13g2_fill_1 sg13g2_fill_2}
-source flow/supplies.tcl
+refill
 eco_step "detailed route"
 detailed_route -output_drc $::env(ECO_DIR)/drc.rpt -verbose 1
-check_placement -verbose
-
-# a net that the router did not reach would be open in the layout
-set open [unrouted_nets]
-if {[llength $open] > 0} {
-    error "hold stage: [llength $open] nets have no wire, among them [lrange $open 0 9]"
-}
+routed_checks "hold stage"
 
 write_db $::env(ECO_DIR)/hold.odb
 
