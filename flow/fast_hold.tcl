@@ -15,7 +15,7 @@ source flow/session.tcl
 extract_corners $out $scale
 file delete ${out}_fast.spef
 
-set worst [sta::time_sta_ui [sta::worst_slack_corner [sta::find_corner fast] min]]
+set worst [sta::time_sta_ui [sta::worst_slack_cmd min]]
 set file [open $out.txt w]
 puts $file [format "database %s" $database]
 puts $file [format "mode %s, fast extraction at %.4f times the nominal capacitance" $mode $scale]

@@ -43,6 +43,10 @@ ARCS = ((r"syn_.*|dmp_ready|reg_(req|write|addr|wdata)(\[\d+\])?|div_sync", {"se
 VIEWS = ["tetbury_ce.gds", "tetbury_ce.lef", "tetbury_ce.v", "tetbury_ce_pg.v",
          "tetbury_ce.func.sdc", "tetbury_ce.shift.sdc"]
 VIEWS += [f"tetbury_ce_{corner}.{kind}" for corner in CORNERS for kind in ("lib", "spef", "latency")]
+# each corner's SPEF against the nominal extraction of the same database: the sign-off's capacitance scale
+SCALES = {"slow": 1.12, "typ": 1.0, "fast": 0.88}
+SCALE_TOLERANCE = 0.005
+SPEF_UNITS = {"PF": 1e-12, "FF": 1e-15, "NF": 1e-9, "UF": 1e-6, "F": 1.0}
 
 failures = []
 
@@ -149,6 +153,53 @@ def check_pg_netlist(pg, plain):
     return f"{pg.name}: {len(names)} instances, {len(names) - len(unpowered)} with VDD and VSS"
 
 
+def spef_capacitance(path):
+    """Total capacitance of a SPEF's nets in pF, and the number of nets, from each *D_NET's total."""
+    unit, total, nets = None, 0.0, 0
+    with open(path, errors="replace") as stream:
+        for line in stream:
+            if line.startswith("*C_UNIT"):
+                fields = line.split()
+                if len(fields) != 3 or fields[2].upper() not in SPEF_UNITS:
+                    raise ValueError(f"{path}: unparsed line '{line.strip()}'")
+                unit = float(fields[1]) * SPEF_UNITS[fields[2].upper()] / 1e-12
+            elif line.startswith("*D_NET"):
+                fields = line.split()
+                if len(fields) != 3 or unit is None:
+                    raise ValueError(f"{path}: unparsed line '{line.strip()}'")
+                total += float(fields[2])
+                nets += 1
+    if nets == 0:
+        raise ValueError(f"{path}: no *D_NET")
+    return total * unit, nets
+
+
+def check_scales(views, nominal):
+    """Each corner's SPEF at its factor of the nominal extraction's total capacitance, within 0.5%."""
+    lines = []
+    try:
+        base, base_nets = spef_capacitance(nominal)
+    except (OSError, ValueError) as error:
+        fail(f"nominal extraction: {error}")
+        return lines
+    lines.append(f"nominal extraction of the final database: {base:.3f} pF on {base_nets} nets")
+    for corner in CORNERS:
+        try:
+            total, nets = spef_capacitance(views / f"tetbury_ce_{corner}.spef")
+        except (OSError, ValueError) as error:
+            fail(f"tetbury_ce_{corner}.spef: {error}")
+            continue
+        ratio = total / base
+        line = (f"tetbury_ce_{corner}.spef: {total:.3f} pF on {nets} nets, {ratio:.4f} times the nominal "
+                f"extraction, expected {SCALES[corner]:.2f} within {100 * SCALE_TOLERANCE:.1f}%")
+        lines.append(line)
+        if abs(ratio / SCALES[corner] - 1) > SCALE_TOLERANCE:
+            fail(line)
+        if nets != base_nets:
+            fail(f"tetbury_ce_{corner}.spef: {nets} nets, the nominal extraction {base_nets}")
+    return lines
+
+
 def number(value):
     return "-" if value is None else f"{value:8.3f}"
 
@@ -191,6 +242,12 @@ def main():
     kit = Path(os.environ["PDK_ROOT"]) / "ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp"
     report = check_gds(views / "tetbury_ce.gds", outline, layer_names(kit))
     report.append(check_pg_netlist(views / "tetbury_ce_pg.v", views / "tetbury_ce.v"))
+
+    nominal = args.out / "nominal.spef"
+    os.environ["VIEWS_NOMINAL"] = str(nominal)
+    session("openroad", "nominal", "typ", args.out)
+    report += check_scales(views, nominal)
+    nominal.unlink(missing_ok=True)
 
     harness = {corner: session("openroad", "harness", corner, args.out) for corner in CORNERS}
     boundary = {corner: session("openroad", "boundary", corner, args.out) for corner in CORNERS}

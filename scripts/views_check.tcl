@@ -89,6 +89,23 @@ proc clock_arrival {pin clock} {
 }
 
 switch $role {
+    nominal {
+        # the final database's extraction at the nominal rules, against which each view's SPEF is judged
+        source flow/views_database.tcl
+        if {!$routed} {
+            fail "no final database, so no extraction to judge the SPEF against"
+        } else {
+            foreach library $::env(TYP_LIB_FILES) {
+                read_liberty $library
+            }
+            source $platform/setRC.tcl
+            define_process_corner -ext_model_index 0 X
+            extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+            write_spef $::env(VIEWS_NOMINAL)
+            puts $rows "nominal $::env(VIEWS_NOMINAL)"
+        }
+    }
+
     flat {
         # the block itself, from its database with its parasitics and the functional constraints
         source flow/views_database.tcl
