@@ -1191,23 +1191,23 @@ are beside this file. layout.png is the routed picture of final-16, release 1.0'
      - views_readback.rst
    * - signoff-18
      - b12da62 (release 1.0), clean clone, empty build folder
-     - ``make signoff`` with ``--record``: every stage from synthesis to GDS (final-16), the views (views-8), then the whole sign-off (-j 6) beside the own checks (own-14); 14,449 s (4 h 01 min), of which 59 minutes for the sign-off part
-     - +0.110 ns
+     - ``make signoff`` with ``--record``: every stage from synthesis to GDS (final-16), the views (views-8), then the whole sign-off beside the own checks (own-14); times in release.rst
+     - see release.rst
      - 0
-     - +0.043 ns (func and shift)
+     - see release.rst
      -
-     - 0 markers (main rules; extra rules left out above 10,000 cells; density not checked)
-     - SIGNOFF OPEN: 27 checks pass, the mutants open (25 of 30; control 14 of 20 passes); lock not applicable in the clone, which had no lock beside it; frozen, rebuilt, levels, faults and record not applicable; every own check passes, make's exit status 0
+     - see release.rst
+     - SIGNOFF OPEN; figures in release.rst
      - release.rst
    * - release-3
      - b12da62 (release 1.0), final-16 in the build folder of signoff-18
-     - ``make release`` (``signoff run --release``, -j 6), alone, with the lock beside the clone; 3,164 s (53 minutes); nothing was rebuilt. A first start a minute earlier, without the lock beside the clone, was stopped after about a minute and started again with the lock in place
+     - ``make release`` (``signoff run --release``) with nothing rebuilt; command, time and first start in release.rst
      - +0.110 ns
      -
      - +0.043 ns
      -
-     - 0 markers (main rules; extra rules left out at a release of over 10,000 cells; density not checked)
-     - SIGNOFF FAIL: 29 checks pass, the lock check among them; the mutants fail (25 of 30, 83% against 85%); frozen, rebuilt, levels and faults not applicable
+     - 0 markers (main rules; the rules left out are in release.rst)
+     - SIGNOFF FAIL; figures in release.rst
      - release.rst
    * - ci-14
      - 6313034, clean clone
@@ -1297,7 +1297,7 @@ are beside this file. layout.png is the routed picture of final-16, release 1.0'
      -
      -
      -
-     - typical workload 112.48 mW (cells 94.33, SRAMs 18.15 estimate), slow 92.76, fast 138.10; idle 5.74% to 5.83% of workload cell power; the check fails with --limit 1 as it should
+     - typical workload 112.48 mW (cells 94.33, SRAMs 18.15 estimate), slow 92.76, fast 138.10; idle 5.74% (slow), 5.77% (typical) and 5.83% (fast) of workload cell power; the check fails with --limit 1 as it should
      - integration.rst, Power
    * - eco1-stage-1
      - ECO 1's patch, scripts of b5f019a
@@ -1351,33 +1351,33 @@ are beside this file. layout.png is the routed picture of final-16, release 1.0'
      -
    * - signoff-19 (final-18, views-11, eco1-stage-2, views-12)
      - c9e4ae5, clean clone, empty build folder
-     - ``make signoff`` with ``--record`` for both configurations, 8 threads: release 1.0 from synthesis to GDS (final-18, 2 h 42 min), its views, ECO 1's stage (19 min) and release 1.1's views; 4 h 53 min (17,578 s) in all
-     - +0.110 ns
+     - ``make signoff`` with ``--record`` for both configurations: release 1.0 from synthesis to GDS (final-18), its views, ECO 1's stage and release 1.1's views, then both sign-offs; parts and times in release_1_1.rst
+     - see release_1_1.rst
      -
-     - +0.043 ns
+     - see release_1_1.rst
      -
-     - 0 markers (main rules; extra rules left out; density not checked)
-     - release 1.1: ECO 1 made the same four gates on the same nets as eco1-stage-1; make's exit status 0
+     - see release_1_1.rst
+     - see release_1_1.rst
      - release_1_1.rst
    * - signoff-19a, own-15, rules-2
      - as signoff-19, release 1.0's configuration on final-18
-     - the whole sign-off (-j 6) beside the own checks and the monitor bench, 52 minutes
-     - +0.110 ns
+     - the whole sign-off beside the own checks and the monitor bench; time in release_1_1.rst
+     - see release_1_1.rst
      -
-     - +0.043 ns
+     - see release_1_1.rst
      -
-     - 0 markers
-     - SIGNOFF OPEN: 28 checks pass, the lock among them, the mutants open; every own check passes (clk_core insertion 2.990 ns); RULES PASS; the 18 recorded figures equal signoff-18's
+     - see release_1_1.rst
+     - SIGNOFF OPEN; figures in release_1_1.rst
      - release_1_1.rst
    * - eco1-2, own-eco1-2
      - as signoff-19, ECO 1's configuration on release 1.1's database
-     - the whole sign-off (-j 6) beside the own checks on release 1.1, 48 minutes
-     - +0.110 ns
+     - the whole sign-off beside the own checks on release 1.1; time in release_1_1.rst
+     - see release_1_1.rst
      -
-     - +0.043 ns
+     - see release_1_1.rst
      -
-     - 0 markers
-     - SIGNOFF OPEN: 29 checks pass, lock, frozen and goals among them (cells added 4, removed 0, moved 0, nets rerouted 16), the mutants open on the same five survivors; every own check passes
+     - see release_1_1.rst
+     - SIGNOFF OPEN; figures in release_1_1.rst
      - release_1_1.rst
    * - ci-18
      - 8bf5e7c, clean clone
