@@ -292,10 +292,16 @@ endef
 views: $(RELEASE_1_1)/views/views.done
 views-1.0: $(VIEWS)/views.done
 
-$(VIEWS)/views.done: $(BUILD)/final/final.odb $(BUILD)/final/final.gds $(VIEWS_SCRIPTS) $(SDC)
+# stamps beside the views folders, which each run empties
+INPUTS_views-1.0 = $(VIEWS_SCRIPTS) $(SDC) $(BUILD)/final/final.odb $(BUILD)/final/final.gds
+INPUTS_eco1/release-views = $(VIEWS_SCRIPTS) $(SDC) $(RELEASE_1_1)/final/final.odb $(RELEASE_1_1)/final/final.gds
+$(BUILD)/views-1.0/inputs.sha: $(BUILD)/final/final.odb $(BUILD)/final/final.gds
+$(ECO1)/release-views/inputs.sha: $(RELEASE_1_1)/final/final.odb
+
+$(VIEWS)/views.done: $(BUILD)/views-1.0/inputs.sha
 	$(call write_views,$(BUILD))
 
-$(RELEASE_1_1)/views/views.done: $(RELEASE_1_1)/final/final.odb $(VIEWS_SCRIPTS) $(SDC)
+$(RELEASE_1_1)/views/views.done: $(ECO1)/release-views/inputs.sha
 	$(call write_views,$(RELEASE_1_1))
 
 # release 1.1's files under release 1.0's names, as hard links to the ECO's own, so that the views and
