@@ -193,8 +193,9 @@ eco1-gds: $(ECO1)/eco1.gds
 # Release 1.0's files are read and hashed, never made: every stamp holds THREADS, so a prerequisite on
 # them would rebuild the release from synthesis whenever THREADS differs from its build's.
 # The patched copy is hashed through its own sources, the patch and release 1.0's RTL and bench, which
-# exist before make runs.
-INPUTS_eco1/synth = flow/config.mk $(DESIGN_JSON) $(BUILD)/synth/1_2_yosys.v $(ECO1_JSON) $(INPUTS_eco1)
+# exist before make runs. Release 1.0's synthesis is hashed through its database, since its netlist
+# names the checkout's folder in every cell's source attribute.
+INPUTS_eco1/synth = flow/config.mk $(DESIGN_JSON) $(BUILD)/synth/1_synth.odb $(ECO1_JSON) $(INPUTS_eco1)
 $(ECO1)/synth/inputs.sha: $(ECO1_JSON)
 
 # every module outside the changed sources must come out of synthesis exactly as in release 1.0's netlist
