@@ -297,7 +297,7 @@ views-1.0: $(VIEWS)/views.done
 INPUTS_views-1.0 = $(VIEWS_SCRIPTS) $(SDC) $(BUILD)/final/final.odb $(BUILD)/final/final.gds
 INPUTS_eco1/release-views = $(VIEWS_SCRIPTS) $(SDC) $(RELEASE_1_1)/final/final.odb $(RELEASE_1_1)/final/final.gds
 $(BUILD)/views-1.0/inputs.sha: $(BUILD)/final/final.odb $(BUILD)/final/final.gds
-$(ECO1)/release-views/inputs.sha: $(RELEASE_1_1)/final/final.odb
+$(ECO1)/release-views/inputs.sha: $(RELEASE_1_1)/final/linked
 
 $(VIEWS)/views.done: $(BUILD)/views-1.0/inputs.sha
 	$(call write_views,$(BUILD))
@@ -305,14 +305,15 @@ $(VIEWS)/views.done: $(BUILD)/views-1.0/inputs.sha
 $(RELEASE_1_1)/views/views.done: $(ECO1)/release-views/inputs.sha
 	$(call write_views,$(RELEASE_1_1))
 
-# release 1.1's files under release 1.0's names, as hard links to the ECO's own, so that the views and
-# the own checks read either release the same way
-$(RELEASE_1_1)/final/final.odb: $(ECO1)/eco1.odb $(ECO1)/eco1.gds
+# Release 1.1's files under release 1.0's names, as hard links to the ECO's own, so that the views and
+# the own checks read either release the same way. A link keeps its file's date, so the target is a
+# file of its own.
+$(RELEASE_1_1)/final/linked: $(ECO1)/eco1.odb $(ECO1)/eco1.gds
 	rm -rf $(@D)
 	mkdir -p $(@D)
-	for kind in .gds .def .v _pg.v; do ln $(ECO1)/eco1$$kind $(@D)/final$$kind || exit 1; done
+	for kind in .odb .gds .def .v _pg.v; do ln $(ECO1)/eco1$$kind $(@D)/final$$kind || exit 1; done
 	for corner in slow fast; do ln $(ECO1_STAGE)/eco1_$$corner.spef $(@D)/final_$$corner.spef || exit 1; done
-	ln $(ECO1)/eco1.odb $@
+	touch $@
 
 clean:
 	rm -rf $(BUILD)
