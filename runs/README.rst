@@ -3,8 +3,9 @@ Runs
 ====
 
 Each row is one run of the flow or of the sign-off checks. Records of the runs that decided something
-are beside this file. layout.png is the routed picture of final-16, release 1.0's build in run signoff-18 (commit b12da62, the RTL of commit 9ee9809), after the ECO's two rounds with the clock ECO between them and the hold and antenna stages
-(written by flow/final.tcl), scaled to 640 pixels with ImageMagick (``convert final.png -resize 640x -colors 32 PNG8:layout.png``).
+are beside this file. layout.png is the routed picture of release 1.1, ECO 1's database in run
+proof-1 (eco1-stage-3), written by flow/eco1_final.tcl and scaled to 640 pixels with ImageMagick
+(``convert eco1.png -resize 640x -colors 32 PNG8:layout.png``).
 
 .. list-table::
    :header-rows: 1
