@@ -214,7 +214,8 @@ What was not run
   alone (release-3), and ECO 1's mutant draw gives the same result.
 * The monitor bench on ECO 1's patched RTL: ``make signoff`` runs it on rtl/, release 1.0's RTL.
   ECO 1 changes only bit 0 of four counters, which the bench's rules do not read.
-* The power table at three corners on ECO 1 (``make power-table`` reads release 1.0's build). The
+* The power table at three corners on ECO 1 (``make power-table`` then read release 1.0's build; it
+  ran on release 1.1 later as power-table-2, release_1_2.rst). The
   sign-off's power check and the own idle check ran on both releases.
 * The kit's extra DRC rules and the density check, which the sign-off leaves out in both runs, as
   in release 1.0 (release.rst, What was not run).
