@@ -98,9 +98,10 @@ The two GDS files of each release differ in 1,686 bytes, and every one of them i
 of the library's and the 280 structures' BGNLIB and BGNSTR records, which KLayout writes with the
 time of writing. KLayout's strmcmp finds the layouts identical (exit status 0). On a copy of the new
 GDS with one byte of a path's coordinates changed, the same byte comparison places that byte outside
-the date words, and strmcmp fails with "Layouts differ". The GDS md5 sums are 6c7eb486529349adb4943b6570884b89 (signoff-19) and
-5e6615468ef809e0a0407d52078babff (proof-1) for release 1.0, and 11eb499df88cd50e038b116777d5eb34 and
-8e2b179a632b56f02ed5d13a9b4d859d for release 1.1.
+the date words, and strmcmp fails with "Layouts differ". The GDS md5 sums are
+6c7eb486529349adb4943b6570884b89 (signoff-19) and 5e6615468ef809e0a0407d52078babff (proof-1) for
+release 1.0, and 11eb499df88cd50e038b116777d5eb34 and 8e2b179a632b56f02ed5d13a9b4d859d for release
+1.1.
 
 Stage reports compared to the byte, all the same: the sizes, slack and DRC logs, antenna reports and
 changed-net lists of both ECO rounds, the clock ECO's log and DRC report, the hold and antenna
@@ -109,8 +110,10 @@ both releases is the same but for its date line.
 
 The final stages' timing reports changed with the fast extraction, as intended. Their own slack
 summary (final/sizes.log, and ECO 1's slack.log, which reads the same) moved as follows. The slow
-figures of clk_half and clk_qtr move by 4 ps because the final stage loads both corners, and the
-divided clocks' latency is then taken over both. The sign-off times one corner a session.
+figures of clk_half and clk_qtr move by 4 ps although the slow extraction is the same. The final
+stage loads both corners in one session, where the divided clocks' latency is taken over both
+corners (hold.tcl notes the same effect), which is the likely cause; it was not traced further. The
+sign-off times one corner a session.
 
 .. list-table::
    :header-rows: 1
@@ -208,15 +211,15 @@ Setup at fast through the abstract fell by 5 to 52 ps, and every group keeps at 
 A second clone
 ==============
 
-Run stamps-1 first brought the build folder of proof-1 up to commits 4170a4c and b873870 in its clone:
-ECO 1's synthesis ran once more under its new stamp and gave the same database
+Run stamps-1 first brought the build folder of proof-1 up to commits 4170a4c and b873870 in its
+clone. ECO 1's synthesis ran once more under its new stamp and gave the same database
 (c6d696b01956ec07d38922c936d9ef49), and both releases' views were written under their new stamps.
-Then a clone of the same commit in another folder, with that build folder beside it, ran ``make gds
-views-1.0 eco1-gds views THREADS=8``: make printed nothing, ran no recipe and ended with status 0
-after 8 seconds of hashing. At commit c9e4ae5 the synthesis stamp named the RTL by absolute path, and
-ECO 1's synthesis stamp hashed release 1.0's netlist, whose source attributes name the checkout's
-folder, so either clone would have synthesized again.
-
+Then a clone of b873870 in another folder, with a link named build to that build folder, ran ``make
+gds views-1.0 eco1-gds views THREADS=8``. make printed nothing, ran no recipe and ended with status 0
+after 8 seconds of hashing. Under c9e4ae5's stamps the synthesis stamp named the RTL by absolute path,
+and ECO 1's synthesis stamp hashed release 1.0's netlist, whose source attributes name the checkout's
+folder. proof-1 shows the effect: on signoff-19's build folder in another clone, both syntheses ran
+again.
 
 Repeated blocks
 ===============
