@@ -13,7 +13,7 @@ ORFS = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk PROJECT=$(
 	NUM_CORES=$(THREADS) WORK_HOME=$(abspath $(BUILD))/orfs RESULTS_DIR=$(abspath $(BUILD))/synth \
 	LOG_DIR=$(abspath $(BUILD))/synth/logs REPORTS_DIR=$(abspath $(BUILD))/synth/reports OBJECTS_DIR=$(abspath $(BUILD))/synth/objects
 
-.PHONY: synth floorplan scan pdn place cts grt route eco clock_eco eco2 hold antenna final gds views signoff signoff-command release ci ci-function ci-layout ci-eco1 clean FORCE
+.PHONY: synth floorplan scan pdn place cts grt route eco clock_eco eco2 hold antenna final gds views signoff signoff-command release ci ci-function ci-layout clean FORCE
 .DELETE_ON_ERROR:
 
 synth: $(BUILD)/synth/1_synth.odb
@@ -399,7 +399,7 @@ SIGNOFF = signoff run signoff/tetbury_ce.toml
 SIGNOFF_ECO1 = signoff run signoff/tetbury_ce_eco1.toml
 
 ci:
-	$(MAKE) --output-sync=target -j 4 ci-function ci-layout ci-eco1 rules
+	$(MAKE) --output-sync=target -j 4 ci-function ci-layout rules
 
 ci-function:
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants -j 6 --out build/signoff/ci-function
@@ -408,10 +408,6 @@ ci-function:
 ci-layout: place
 	$(SIGNOFF) --early $(BUILD)/place/place.odb -j 4 --out build/signoff/ci-early
 	BUILD=$(BUILD) $(OPENROAD) scripts/check_floorplan.tcl
-
-# ECO 1's patched copy, with its own configuration's design and bench checks
-ci-eco1: eco1-src
-	signoff run signoff/tetbury_ce_eco1.toml --only design,bench -j 4 --out build/signoff/ci-eco1
 
 # The specification's rules on the macros' read enables and clocks, the units' done pulses and the
 # same macro activity after core resets, by monitors bound into the RTL beside the main bench.

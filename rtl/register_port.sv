@@ -224,10 +224,10 @@ module register_port (
       phase_mismatches <= 16'd0;
       realignments <= 16'd0;
     end else begin
-      frames_done <= clear_done ? 16'd0 : frames_done + {15'd0, event_frame_done};
-      frames_dropped <= clear_dropped ? 16'd0 : frames_dropped + {15'd0, dropped_step};
-      phase_mismatches <= clear_mismatches ? 16'd0 : phase_mismatches + {15'd0, mismatch_step};
-      realignments <= clear_realignments ? 16'd0 : realignments + {15'd0, realign_step};
+      frames_done <= clear_done ? {15'd0, event_frame_done} : frames_done + {15'd0, event_frame_done};
+      frames_dropped <= clear_dropped ? {15'd0, event_frame_dropped} : frames_dropped + {15'd0, dropped_step};
+      phase_mismatches <= clear_mismatches ? {15'd0, event_phase_mismatch} : phase_mismatches + {15'd0, mismatch_step};
+      realignments <= clear_realignments ? {15'd0, event_realign} : realignments + {15'd0, realign_step};
     end
   end
 
