@@ -41,9 +41,10 @@ multiple of two (clk_half) or four (clk_qtr) cycles. The neighbors' dividers tak
 The first ``div_sync`` after a core reset aligns the divider and is not counted. A later
 ``div_sync`` that finds c already at 0 after E changes nothing. One that finds the divider out of
 phase realigns it, resets the clk_half and clk_qtr domains and all frame processing on clk_core
-(everything but the register file, the counters and the divider), and adds one to REALIGNMENTS
-at E + 2.
-Frames in hand are lost and are not counted as dropped, and frame writing restarts at slot A.
+(everything but CONTROL, SCRATCH, the counters and the divider), and adds one to REALIGNMENTS
+at E + 2. DECISION_CHANGES and STATUS.CHANGES_VALID read 0 after it. Frames in hand are lost and
+are not counted as dropped, and frame writing restarts at slot A. The first transfer that the
+sample and response ports take after a realignment is given under Resets.
 
 Ports
 =====
@@ -203,30 +204,35 @@ Sample port
 -----------
 
 A sample is transferred at each clk_qtr rising edge at which ``syn_sample_valid`` is high. There is
-no back-pressure. At most one sample arrives each clk_qtr cycle; the nominal rate is one sample every
-3.3 cycles. ``syn_sample_first`` marks sample 0 of a header. The header mode (CONTROL.HEADER) and
-CONTROL.VARIABLE are taken into the frame's slot at that transfer, and a frame starts only while
-CONTROL.ENABLE is 1. Samples are discarded while no frame is being written.
+no back-pressure. At most one sample arrives each clk_qtr cycle, and the nominal rate is one sample
+every 3.3 cycles. ``syn_sample_first`` marks sample 0 of a header. The header mode (CONTROL.HEADER)
+and CONTROL.VARIABLE are taken into the frame's slot as CONTROL holds them after the clk_core edge
+of that transfer, and a frame starts only while CONTROL.ENABLE is 1. A ``syn_sample_first`` with
+ENABLE at 0 starts no frame, but samples 0 to 254 of its header are still written for the frame
+before it. Samples are otherwise discarded while no frame is being written.
 
 A frame is complete when the next ``syn_sample_first`` arrives exactly L samples after its own, where
 L is the frame length of its header mode. It can be processed once samples 0 to 254 of the next
 header have been written and its own response is complete.
 
+A new frame goes to the slot other than the one being written, or to slot A when nothing is being
+written. That slot, and with nothing being written both slots, must hold no frame that waits or is
+in process before its last copy, because such a frame still reads samples 0 to 254 of the next
+header from the other slot. Otherwise the new frame is dropped at its ``syn_sample_first``.
+
 A frame is dropped, and FRAMES_DROPPED counts it, in each of these cases:
 
 * its successor's ``syn_sample_first`` arrives before or after sample L;
 * the sample port is silent for more than 64 clk_qtr cycles while the frame is being written or
-  waits for its successor's header (so the longest gap between samples of a stream is 64 clk_qtr
-  cycles);
+  waits for its successor's header (so consecutive samples of a stream may be at most 65 clk_qtr
+  cycles apart, with 64 silent cycles between them);
 * it has no complete response when it could otherwise start;
 * its successor finds no free slot (the successor is dropped too);
 * it is complete but its successor stops before sample 254.
 
-When a ``syn_sample_first`` arrives before sample L, FRAMES_DROPPED counts the unfinished frame at
-the eighth clk_core edge after the clk_qtr edge that transfers that ``syn_sample_first``.
-
-A new frame goes to the slot other than the one being written, or to slot A when nothing is being
-written and neither slot holds a frame that waits or is in process.
+FRAMES_DROPPED counts the frames that a ``syn_sample_first`` drops one each clk_core edge, from the
+eighth clk_core edge after the clk_qtr edge that transfers that ``syn_sample_first``. The unfinished
+frame is counted at the eighth edge, and a new frame without a slot at the next.
 
 Response port
 -------------
@@ -246,9 +252,9 @@ A soft symbol is transferred at each clk_half rising edge at which ``dmp_valid``
 both high. While ``dmp_valid`` is high, the symbol and ``dmp_first`` stay unchanged until the
 transfer. The 3,780 symbols of a frame come in subcarrier order, 0 first, one each clk_half cycle
 while ``dmp_ready`` stays high. ``dmp_ready`` may be low for up to 3,000 clk_half cycles in each
-PN420 frame without loss; a longer stall delays the next frame, which is dropped once its slot is
-needed by a later one. FRAMES_DONE counts a frame at the fourth clk_core edge after the clk_half edge
-that transfers its last symbol.
+PN420 frame without loss. A longer stall delays the next frame, which is kept, and frames that
+arrive while it waits are dropped when they find no free slot. FRAMES_DONE counts a frame at the
+fourth clk_core edge after the clk_half edge that transfers its last symbol.
 
 Register port
 -------------
@@ -272,8 +278,10 @@ Resets
 Both resets are asserted asynchronously and released through a two-flop synchronizer in each domain
 that they reset. The clk_core logic leaves reset at the second clk_core edge after ``rst_core_n``
 rises, so a ``div_sync`` sampled at that edge is ignored and the first one taken is sampled at the
-third. While a domain is in reset, the port that it serves accepts no transfer: ``dmp_valid`` and
-``reg_ack`` are low and samples and taps are discarded.
+third. With E the clk_core edge that samples a ``div_sync``, the sample and response ports take
+their first transfer at the clk_qtr edge E + 12 after the ``div_sync`` that ends a core reset, and
+at E + 16 after a realignment. While a domain is in reset, the port that it serves accepts no
+transfer: ``dmp_valid`` and ``reg_ack`` are low and samples and taps are discarded.
 
 .. list-table::
    :header-rows: 1
@@ -363,9 +371,13 @@ which wraps, and a write of any value to a counter clears it.
      - 0x0000
      - no function
 
-Settings take effect per frame. HEADER and VARIABLE are taken at the frame's ``syn_sample_first``.
-QAM and REFINE are copied when the frame's processing starts, so a write never changes a frame in
-process. ENABLE is read at each ``syn_sample_first``; clearing it lets the frames in hand finish.
+Settings take effect per frame. HEADER and VARIABLE are taken at the frame's ``syn_sample_first``,
+as given under Sample port. QAM and REFINE are copied when the frame's processing starts, so a write
+never changes a frame in process. Processing starts at the seventh clk_core edge after the clk_qtr
+edge that transfers sample 254 of the next header, or, if the frame before is still in process then,
+at the edge at which FRAMES_DONE counts that frame. A write done at the start edge applies to the
+next frame. ENABLE is read at each ``syn_sample_first``, and clearing it lets the frames in hand
+finish (Sample port).
 
 Where requests meet
 ===================
@@ -392,4 +404,4 @@ Where requests meet
    * - ``div_sync`` in phase
      - nothing happens
    * - A new ``syn_sample_first`` before the frame is complete
-     - the unfinished frame is dropped, and the new one starts
+     - the unfinished frame is dropped, and the new one starts if it finds a free slot (Sample port)

@@ -99,9 +99,10 @@ starts with a[0] = 1 and a[1] to a[W-1] = 0, and continues with the recurrence o
 In fixed-phase operation p is 0. In variable-phase operation the phase p of header n is the one that
 arrives with response n, and runs from 0 to 224 (PN420) or 0 to 199 (PN945). PN595 has one phase.
 CONV1 needs header n+1's phase before response n+1 arrives, so it uses the prediction p(n) + 1,
-modulo 225 or 200. CONV2 uses the delivered phase when response n+1 is complete at the start of
-step 6, and the prediction otherwise. A delivered phase that differs from the prediction is counted
-in PHASE_MISMATCHES.
+modulo the phase count of header n+1's mode, 225 for PN420 or 200 for PN945. CONV2 uses the
+delivered phase when response n+1 is complete at the start of step 6, and the prediction otherwise.
+A delivered phase that differs from the prediction is counted in PHASE_MISMATCHES. A frame whose
+predecessor was not processed has no prediction, and its phase is not compared.
 
 Number formats
 ==============
@@ -231,8 +232,8 @@ P = H.re^2 + H.im^2 and Q = Y conj(H):
 
 The slicer works on each part alone with the grid unit u = 2^U and the largest level M below. A part
 t = floor(Z / 2^(U+1)) gives the level clamp(2t + 1, -M, M). For 32-QAM, a result with both parts at
-level 5 is a missing corner, and the part with the smaller magnitude of Z goes to level 3 (the
-imaginary part when the magnitudes are equal).
+level 5 or -5 is a missing corner, and the part with the smaller magnitude of Z (the imaginary part
+when the magnitudes are equal) goes to level 3 or -3, keeping its sign.
 
 .. list-table::
    :header-rows: 1
