@@ -162,118 +162,12 @@ $(BUILD)/final/final.gds: $(BUILD)/final/final.odb
 		-rd seal_file="" -rd out_file=$@ -rd tech_file=$(BUILD)/final/klayout.lyt \
 		-rd layer_map=$(PLATFORM_DIR)/sg13g2.map -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(BUILD)/final/gds.log
 
-# ECO 1's sources: copies of rtl/ and tb/ with eco/eco1.patch applied, and a design.json whose rtl/ and
-# tb/ paths name the copies
-.PHONY: eco1-src
-INPUTS_eco1 = eco/eco1.patch design.json $(sort $(wildcard rtl/* tb/*))
-
-eco1-src: $(BUILD)/eco1/src/design.json
-
-$(BUILD)/eco1/src/design.json: $(BUILD)/eco1/inputs.sha
-	rm -rf $(@D)
-	mkdir -p $(@D)
-	cp -r rtl tb $(@D)
-	patch -d $(@D) -p1 --forward --fuzz=0 --no-backup-if-mismatch < eco/eco1.patch
-	python3 -c 'import json, sys; move = lambda v: {k: move(x) for k, x in v.items()} if isinstance(v, dict) else [move(x) for x in v] if isinstance(v, list) else sys.argv[2] + "/" + v if isinstance(v, str) and v.startswith(("rtl/", "tb/")) else v; print(json.dumps(move(json.load(open(sys.argv[1]))), indent=2))' design.json $(@D) > $@
-
-# ECO 1 on the final database: the patched RTL synthesized alone, the changed registers' cones copied
-# into the database as new cells beside them, and only the nets that they touch routed again
-.PHONY: eco1-synth eco1 eco1-gds
-ECO1 = $(BUILD)/eco1
-ECO1_JSON ?= $(ECO1)/src/design.json
-ECO1_ORFS = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk PROJECT=$(CURDIR) \
-	DESIGN_JSON=$(abspath $(ECO1_JSON)) NUM_CORES=$(THREADS) WORK_HOME=$(abspath $(ECO1))/orfs \
-	RESULTS_DIR=$(abspath $(ECO1))/synth LOG_DIR=$(abspath $(ECO1))/synth/logs \
-	REPORTS_DIR=$(abspath $(ECO1))/synth/reports OBJECTS_DIR=$(abspath $(ECO1))/synth/objects
-
-eco1-synth: $(ECO1)/synth/1_synth.odb
-eco1: $(ECO1)/eco1.odb
-eco1-gds: $(ECO1)/eco1.gds
-
-# Release 1.0's files are read and hashed, never made: every stamp holds THREADS, so a prerequisite on
-# them would rebuild the release from synthesis whenever THREADS differs from its build's.
-# The patched copy is hashed through its own sources, the patch and release 1.0's RTL and bench, which
-# exist before make runs. Release 1.0's synthesis is hashed through its database, since its netlist
-# names the checkout's folder in every cell's source attribute.
-INPUTS_eco1/synth = flow/config.mk $(DESIGN_JSON) $(BUILD)/synth/1_synth.odb $(ECO1_JSON) $(INPUTS_eco1)
-$(ECO1)/synth/inputs.sha: $(ECO1_JSON)
-
-# every module outside the changed sources must come out of synthesis exactly as in release 1.0's netlist
-$(ECO1)/synth/1_synth.odb: $(ECO1)/synth/inputs.sha
-	rm -f $(ECO1)/synth/1_*
-	$(ECO1_ORFS) synth
-	python3 scripts/eco1_patch.py modules --frozen $(BUILD)/synth/1_2_yosys.v --patched $(ECO1)/synth/1_2_yosys.v \
-		--frozen-json $(DESIGN_JSON) --patched-json $(ECO1_JSON) --report $(ECO1)/synth/modules.log
-
-# The stage: the registers whose next state changed and their cones' patch (patch.rpt), the new cells
-# placed into fill beside their registers, and only the changed nets routed. When the router has moved
-# any other net's wires, the changed nets are routed again in a session that holds every other net as
-# special wiring, and only their wires are taken over. The final netlist is proved against the patched
-# synthesis at every register (equivalence.rpt), and every other net's wires against release 1.0's DEF
-# (wires.rpt). The stage folder then keeps the extraction that release 1.1's views take, the lists,
-# scripts and logs that the reports name, and none of the intermediate databases, DEFs and dumps.
-ECO1_BASE ?= $(BUILD)/final/final
-# 0 leaves out the flow's own incremental routing, which only measures how many other nets it moves
-ECO1_PLAIN ?= 1
-ECO1_STAGE = $(ECO1)/stage
-ECO1_REGISTERS = 'u_register_port/frames_done[0]' 'u_register_port/frames_dropped[0]' \
-	'u_register_port/phase_mismatches[0]' 'u_register_port/realignments[0]'
-ECO1_LIBERTY = $(STDCELL_LIB_DIR)/sg13g2_stdcell_slow_1p08V_125C.lib
-ECO1_NETLIST = python3 scripts/eco1_patch.py
-ECO1_WIRES = python3 scripts/eco1_wires.py
-INPUTS_eco1/stage = flow/eco1.tcl flow/eco1_hold.tcl flow/eco1_final.tcl flow/handoff.tcl flow/eco1_dump.tcl scripts/eco1_patch.py \
-	scripts/eco1_netlist.py scripts/eco1_wires.py flow/eco_cells.tcl flow/session.tcl flow/supplies.tcl flow/extract.tcl \
-	flow/corners.tcl flow/slack_log.tcl flow/config.mk $(SDC) $(ECO1)/synth/1_synth.odb $(ECO1_BASE).odb $(ECO1_BASE).def
-$(ECO1_STAGE)/inputs.sha: $(ECO1)/synth/1_synth.odb
-
-$(ECO1)/eco1.odb: private export ECO1_DIR = $(abspath $(ECO1_STAGE))
-$(ECO1)/eco1.odb: private export ECO1_INPUT = $(abspath $(ECO1_BASE)).odb
-$(ECO1)/eco1.odb: private export ECO1_PLAIN := $(ECO1_PLAIN)
-$(ECO1)/eco1.odb: private export ECO1_LEFS = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(ADDITIONAL_LEFS)
-$(ECO1)/eco1.odb: $(ECO1_STAGE)/inputs.sha
-	set -e; mkdir -p $(ECO1_STAGE); \
-	ECO1_DUMP_DB=$(ECO1_BASE).odb ECO1_DUMP_OUT=$(ECO1_STAGE)/base.txt $(OPENROAD) flow/eco1_dump.tcl > $(ECO1_STAGE)/dump.log 2>&1; \
-	ECO1_DUMP_DB=$(ECO1)/synth/1_synth.odb ECO1_DUMP_OUT=$(ECO1_STAGE)/synth.txt $(OPENROAD) flow/eco1_dump.tcl >> $(ECO1_STAGE)/dump.log 2>&1; \
-	$(ECO1_NETLIST) patch --liberty $(ECO1_LIBERTY) --base $(ECO1_STAGE)/base.txt --synth $(ECO1_STAGE)/synth.txt \
-		--registers $(ECO1_REGISTERS) --dont-use $(DONT_USE_CELLS) --skip-ports 'scan_out\[\d+\]' \
-		--tcl $(ECO1_STAGE)/patch.tcl --report $(ECO1)/patch.rpt --summary $(ECO1_STAGE)/patch.json; \
-	$(OPENROAD) flow/eco1.tcl 2>&1 | tee $(ECO1_STAGE)/eco1.log; \
-	status=3; rm -f $(ECO1)/wires_plain.rpt; \
-	if [ $(ECO1_PLAIN) = 1 ]; then status=0; $(ECO1_WIRES) compare --strict $(ECO1_BASE).def $(ECO1_STAGE)/routed.def \
-		--changed $(ECO1_STAGE)/changed_nets.txt --report $(ECO1)/wires_plain.rpt || status=$$?; fi; \
-	if [ $$status = 3 ]; then \
-		$(OPENROAD) flow/eco1_hold.tcl 2>&1 | tee $(ECO1_STAGE)/eco1_hold.log; \
-		if grep -q "violation type" $(ECO1_STAGE)/drc_held.rpt; then \
-			echo "ECO 1: the held routing left $$(grep -c 'violation type' $(ECO1_STAGE)/drc_held.rpt) violations"; exit 1; fi; \
-		$(ECO1_WIRES) encode --routed $(ECO1_STAGE)/held.def --nets $(ECO1_STAGE)/changed_nets.txt --out $(ECO1_STAGE)/wires.tcl; \
-	elif [ $$status = 0 ]; then \
-		$(ECO1_WIRES) encode --routed $(ECO1_STAGE)/routed.def --nets $(ECO1_STAGE)/changed_nets.txt --out $(ECO1_STAGE)/wires.tcl; \
-	else exit $$status; fi; \
-	$(OPENROAD) flow/eco1_final.tcl 2>&1 | tee $(ECO1_STAGE)/eco1_final.log; \
-	$(ECO1_WIRES) compare --strict $(ECO1_BASE).def $(ECO1)/eco1.def --changed $(ECO1_STAGE)/changed_nets.txt --report $(ECO1)/wires.rpt; \
-	ECO1_DUMP_DB=$(ECO1)/eco1.odb ECO1_DUMP_OUT=$(ECO1_STAGE)/eco1.txt $(OPENROAD) flow/eco1_dump.tcl >> $(ECO1_STAGE)/dump.log 2>&1; \
-	$(ECO1_NETLIST) verify --liberty $(ECO1_LIBERTY) --base $(ECO1_STAGE)/eco1.txt --synth $(ECO1_STAGE)/synth.txt \
-		--skip-ports 'scan_out\[\d+\]' --report $(ECO1)/equivalence.rpt; \
-	$(ECO1_NETLIST) sizes --summary $(ECO1_STAGE)/patch.json --place $(ECO1_STAGE)/place.log \
-		--changed $(ECO1_STAGE)/changed_nets.txt --wires $(ECO1)/wires.rpt --plain $(ECO1)/wires_plain.rpt > $(ECO1)/sizes.log; \
-	rm -f $(addprefix $(ECO1_STAGE)/,patched.odb patched.def routed.def held.def base.txt synth.txt eco1.txt)
-
-$(ECO1)/eco1.gds: $(ECO1)/eco1.odb
-	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/sg13g2.lyt \
-		--output $(ECO1)/klayout.lyt --reference-dir $(ECO1) --map-files $(PLATFORM_DIR)/sg13g2.map \
-		--lef-files $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(ADDITIONAL_LEFS)
-	GDS_ALLOW_EMPTY='RM_IHPSG13_1P_BITKIT_16x2_.*' klayout -zz -rd design_name=$(DESIGN_NAME) -rd in_def=$(ECO1)/eco1.def -rd in_files="$(GDS_INPUTS)" \
-		-rd seal_file="" -rd out_file=$@ -rd tech_file=$(ECO1)/klayout.lyt \
-		-rd layer_map=$(PLATFORM_DIR)/sg13g2.map -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(ECO1)/gds.log
-
 # Views for chip integration, from a build folder's final database and GDS: the GDS, the abstract, both
 # netlists, Liberty, parasitics and the clocks' mean arrivals at each corner, and the constraints of both
-# modes at the block's boundary. The views that are handed off are release 1.1's, from ECO 1's database;
-# views-1.0 writes release 1.0's.
+# modes at the block's boundary.
 VIEWS = $(BUILD)/views
 VIEWS_SCRIPTS = flow/views.tcl flow/views_abstract.tcl flow/views_sdc.tcl flow/views_database.tcl
 export TYP_LIB_FILES = $(STDCELL_LIB_DIR)/sg13g2_stdcell_typ_1p20V_25C.lib $(ADDITIONAL_TYP_LIBS)
-RELEASE_1_1 = $(ECO1)/release
 
 define write_views
 	rm -rf $(1)/views
@@ -289,57 +183,32 @@ define write_views
 	touch $(1)/views/views.done
 endef
 
-.PHONY: views-1.0
-views: $(RELEASE_1_1)/views/views.done
-views-1.0: $(VIEWS)/views.done
+views: $(VIEWS)/views.done
 
-# stamps beside the views folders, which each run empties
-INPUTS_views-1.0 = $(VIEWS_SCRIPTS) $(SDC) $(BUILD)/final/final.odb $(BUILD)/final/final.gds
-INPUTS_eco1/release-views = $(VIEWS_SCRIPTS) $(SDC) $(RELEASE_1_1)/final/final.odb $(RELEASE_1_1)/final/final.gds
-$(BUILD)/views-1.0/inputs.sha: $(BUILD)/final/final.odb $(BUILD)/final/final.gds
-$(ECO1)/release-views/inputs.sha: $(RELEASE_1_1)/final/linked
+# the stamp lies beside the views folder, which each run empties
+INPUTS_views-stamp = $(VIEWS_SCRIPTS) $(SDC) $(BUILD)/final/final.odb $(BUILD)/final/final.gds
+$(BUILD)/views-stamp/inputs.sha: $(BUILD)/final/final.odb $(BUILD)/final/final.gds
 
-$(VIEWS)/views.done: $(BUILD)/views-1.0/inputs.sha
+$(VIEWS)/views.done: $(BUILD)/views-stamp/inputs.sha
 	$(call write_views,$(BUILD))
-
-$(RELEASE_1_1)/views/views.done: $(ECO1)/release-views/inputs.sha
-	$(call write_views,$(RELEASE_1_1))
-
-# Release 1.1's files under release 1.0's names, as hard links to the ECO's own, so that the views and
-# the own checks read either release the same way. A link keeps its file's date, so the target is a
-# file of its own.
-$(RELEASE_1_1)/final/linked: $(ECO1)/eco1.odb $(ECO1)/eco1.gds
-	rm -rf $(@D)
-	mkdir -p $(@D)
-	for kind in .odb .gds .def .v _pg.v; do ln $(ECO1)/eco1$$kind $(@D)/final$$kind || exit 1; done
-	for corner in slow fast; do ln $(ECO1_STAGE)/eco1_$$corner.spef $(@D)/final_$$corner.spef || exit 1; done
-	touch $@
 
 clean:
 	rm -rf $(BUILD)
 
-# The whole sign-off: release 1.0 to GDS and its views, then ECO 1 and release 1.1's views; then the
-# command and the project's own checks side by side on release 1.0, and the same on release 1.1 with
-# ECO 1's configuration. The two sign-off runs don't run side by side, since each needs up to 15 GB.
-# make -k runs every part even when another fails, and the target fails when any part fails.
+# The whole sign-off: the layout to GDS and its views, then the command, the project's own checks and
+# the monitor bench side by side. make -k runs every part even when another fails, and the target fails
+# when any part fails.
 OWN = build/own
 OWN_FROM = $(BUILD)
 OWN_RTL = .
 SIGNOFF_JOBS ?= 6
 OWN_CHECKS = own-scan own-reset own-idle own-clocks own-floorplan own-views
-.PHONY: $(OWN_CHECKS) signoff-eco1
-signoff: gds views-1.0 eco1-gds views
-	status=0; \
-	$(MAKE) -k -j 7 --output-sync=target signoff-command $(OWN_CHECKS) rules || status=1; \
-	$(MAKE) -k -j 7 --output-sync=target OWN=build/own_eco1 OWN_FROM=$(RELEASE_1_1) OWN_RTL=$(ECO1)/src \
-		signoff-eco1 $(OWN_CHECKS) || status=1; \
-	exit $$status
+.PHONY: $(OWN_CHECKS)
+signoff: gds views
+	$(MAKE) -k -j 7 --output-sync=target signoff-command $(OWN_CHECKS) rules
 
 signoff-command:
 	$(SIGNOFF) -j $(SIGNOFF_JOBS) --out build/signoff/tetbury_ce
-
-signoff-eco1:
-	$(SIGNOFF_ECO1) -j $(SIGNOFF_JOBS) --out build/signoff/tetbury_ce_eco1
 
 own-scan:
 	mkdir -p $(OWN)
@@ -354,20 +223,20 @@ own-idle:
 	python3 scripts/idle_power.py --netlist $(OWN_FROM)/final/final.v --spef $(OWN_FROM)/final/final_slow.spef \
 		--build $(OWN)/idle_power
 
-# workload and idle power at each corner, from a gate-level simulation of the final netlist of the
-# release to hand off (POWER_FROM=$(BUILD) for release 1.0's); the typical extraction is the views' own
+# workload and idle power at each corner, from a gate-level simulation of the final netlist; the typical
+# extraction is the views' own
 .PHONY: power-table
-POWER_FROM ?= $(RELEASE_1_1)
+POWER_FROM ?= $(BUILD)
 power-table:
 	mkdir -p $(OWN)
 	python3 scripts/idle_power.py --netlist $(POWER_FROM)/final/final.v \
 		--corner slow --spef $(POWER_FROM)/final/final_slow.spef --corner typ --spef $(POWER_FROM)/views/tetbury_ce_typ.spef \
 		--corner fast --spef $(POWER_FROM)/final/final_fast.spef --build $(OWN)/power_table
 
-# the fast corner's worst hold slack on the release to hand off, in both modes, with the fast extraction
-# at the closure stages' estimate (0.88 / 1.12) and at the sign-off's scale (0.88)
+# the fast corner's worst hold slack on the final database, in both modes, with the fast extraction at
+# the closure stages' estimate (0.88 / 1.12) and at the sign-off's scale (0.88)
 .PHONY: fast-hold
-FAST_HOLD_FROM ?= $(RELEASE_1_1)
+FAST_HOLD_FROM ?= $(BUILD)
 fast-hold:
 	rm -rf $(OWN)/fast_hold
 	mkdir -p $(OWN)/fast_hold
@@ -391,12 +260,11 @@ own-views:
 	$(PYTHON_EXE) scripts/views_check.py $(OWN_FROM) $(OWN)/views_check
 
 # The release bars on the same build: nothing may be open.
-release: gds views-1.0
+release: gds views
 	$(SIGNOFF) --release -j $(SIGNOFF_JOBS) --out build/signoff/release
 
 # the test command: function checks and the model beside the flow through placement and its early checks
 SIGNOFF = signoff run signoff/tetbury_ce.toml
-SIGNOFF_ECO1 = signoff run signoff/tetbury_ce_eco1.toml
 
 ci:
 	$(MAKE) --output-sync=target -j 4 ci-function ci-layout rules
