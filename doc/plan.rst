@@ -810,6 +810,13 @@ round(64 A (1 + j) g[k]) plus a white Gaussian estimation error over the 256 tap
      - fixed
      - 1
      - 22 dB
+   * - long_stream
+     - PN420
+     - 64-QAM
+     - on
+     - variable from 222
+     - 12
+     - 30 dB
 
 The deep_notch case replaces the five paths by two of equal power 252 samples apart, which puts a
 null on every subcarrier 7 mod 15. Its noise divided by the small H at the nulls drives 16 soft-symbol

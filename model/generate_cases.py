@@ -47,6 +47,8 @@ CASES = (
          snr_db=22.0, error_db=19.0, seed=4203, jump_frame=1, jump=7),
     Case("deep_notch", header=0, qam=1, refine=True, variable=False, first_phase=0, frames=1,
          snr_db=22.0, error_db=19.0, seed=4204, echo=252, null=7),
+    Case("long_stream", header=0, qam=3, refine=True, variable=True, first_phase=222, frames=12,
+         snr_db=30.0, error_db=27.0, seed=4205),
 )
 
 

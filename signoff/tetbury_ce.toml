@@ -13,3 +13,8 @@ build = "build/tetbury_ce"
 synth = "$build/synth/1_2_yosys.v"
 odb = "$build/final/final.odb"
 gds = "$build/final/final.gds"
+
+# the frame budget over every run of the bench, responses back to back at the full tap rate included
+[[goal]]
+figure = "bench_max_frame_cycles"
+max = 52000

@@ -22,9 +22,9 @@ module tetbury_ce_tb;
   localparam int SYMBOLS = 3780;
   localparam int TAPS = 256;
   localparam int RESPONSE_LINES = 257;
-  localparam int MAX_LINES = 32768;
+  localparam int MAX_LINES = 65536;
   localparam int MAX_FRAMES = 16;
-  localparam int MAX_BLOCKS = 8;
+  localparam int MAX_BLOCKS = 16;
   localparam int RATE_STEP = 7560;
   localparam int RATE_WRAP = 25000;
   localparam int TAIL_SAMPLES = 300;
@@ -34,6 +34,17 @@ module tetbury_ce_tb;
   localparam int SYNC_DELAY = 300;
   localparam int ACK_TIMEOUT = 400;
   localparam int OUTPUT_TIMEOUT = 120000;
+
+  // response timing and demapper stalls
+  localparam int EARLY_RESPONSE = 10;
+  localparam int LATE_RESPONSE = 3000;
+  localparam int FLOOD_START = 20;
+  localparam int FLOOD_MARGIN = 300;
+  localparam int RESPONSE_SAMPLES = 78;
+  localparam int PHASE_JUMP = 7;
+  localparam int FRAME_STALL = 3000;
+  localparam int FLUSH_EDGES = 8;
+  localparam real OUTPUT_SKEW_NS = 0.5;
 
   localparam real DRIVE_NS = 1.0;
   localparam real SYS_HALF_NS = 18.5185;
@@ -162,6 +173,18 @@ module tetbury_ce_tb;
   real sample254_ns [MAX_FRAMES];
   bit sample254_seen [MAX_FRAMES];
   bit first_seen [MAX_FRAMES];
+  int stream_frame = -1;
+  int stream_index = 0;
+
+  // planned responses, by frame of the stream
+  bit plan_on = 1'b0;
+  int plan_start [MAX_FRAMES];
+  bit plan_flood [MAX_FRAMES];
+  int plan_phase [MAX_FRAMES];
+  int plan_response [MAX_FRAMES];
+  int plan_frame = -1;
+  int plan_tap = 0;
+  bit plan_true = 1'b0;
 
   // demapper model
   int expected_blocks [$];
@@ -185,6 +208,20 @@ module tetbury_ce_tb;
   int stall_left = 0;
   int frame_blocked = 0;
   int most_blocked = 0;
+  int frame_stall = 0;
+  int stall_hold = 0;
+  bit check_values = 1'b1;
+  bit flushing = 1'b0;
+  int flush_edges = 0;
+  bit valid_at_sync = 1'b0;
+  int worst_frame_cycles = -1;
+
+  // demapper output changes and the demapper's clk_half edges
+  real half_edge_ns = -1.0;
+  bit output_changed = 1'b0;
+  real change_first_ns = 0.0;
+  real change_last_ns = 0.0;
+  string changed_ports = "";
 
   // register host
   bit host_busy = 1'b0;
@@ -232,9 +269,17 @@ module tetbury_ce_tb;
   always @(posedge clk_core)
     core_edge_ns = $realtime;
 
+  // worst frame time, for runs other than the workload, which prints its own
+  function automatic void show_frame_figure();
+    if (worst_frame_cycles >= 0)
+      $display("FIGURE frame_cycles %0d", worst_frame_cycles);
+    worst_frame_cycles = -1;
+  endfunction
+
   task automatic fail(input string reason);
     if (!failed) begin
       failed = 1'b1;
+      show_frame_figure();
       $display("BENCH FAIL %s: %s (core cycle %0d, %0t)", test_name, reason, core_cycle, $realtime);
       $finish;
     end
@@ -242,6 +287,7 @@ module tetbury_ce_tb;
 
   task automatic pass();
     if (!failed) begin
+      show_frame_figure();
       $display("%s: %0d core cycles, %0d symbols, %0d register accesses", test_name, core_cycle, symbols_received,
                register_accesses);
       $display("BENCH PASS");
@@ -256,13 +302,16 @@ module tetbury_ce_tb;
       fail($sformatf("watchdog after %0d core cycles", watchdog_cycles));
     if (div_sync) begin
       neighbour_phase = 2'd0;
+      valid_at_sync = seen_valid;
       if (rst_core_n)
         ports_open = 1'b1;
     end else begin
       neighbour_phase = neighbour_phase + 2'd1;
     end
-    if (!neighbour_phase[0])
+    if (!neighbour_phase[0]) begin
+      half_edge_ns = $realtime;
       demapper_edge();
+    end
     if (div_sync && cut_at_sync) begin
       demapper_cut();
       cut_at_sync = 1'b0;
@@ -271,8 +320,32 @@ module tetbury_ce_tb;
       synchronizer_edge();
   end
 
+  // every output change must come at a clk_half edge of the demapper, across a realignment too, so
+  // that its setup holds. Only the core reset may clear the port between edges.
+  always @(dmp_valid, dmp_first, dmp_re, dmp_im, dmp_csi) begin
+    if (monitors_on && rst_core_n && !test_mode) begin
+      if (!output_changed) begin
+        change_first_ns = $realtime;
+        changed_ports = "";
+      end
+      change_last_ns = $realtime;
+      output_changed = 1'b1;
+      if (dmp_valid !== seen_valid)
+        changed_ports = {changed_ports, $sformatf(" dmp_valid=%b", dmp_valid)};
+      if (dmp_first !== seen_first || dmp_re !== seen_re || dmp_im !== seen_im || dmp_csi !== seen_csi)
+        changed_ports = {changed_ports, " symbol"};
+    end
+  end
+
   // outputs are taken half a cycle before the edge that captures them
   always @(negedge clk_core) begin
+    if (output_changed) begin
+      output_changed = 1'b0;
+      if (change_first_ns < half_edge_ns || change_last_ns > half_edge_ns + OUTPUT_SKEW_NS)
+        fail($sformatf("demapper outputs changed (%s) at %0.3f ns, %0.3f ns after the demapper's clk_half edge",
+                       changed_ports.substr(1, changed_ports.len() - 1), change_first_ns,
+                       change_first_ns - half_edge_ns));
+    end
     seen_valid = dmp_valid;
     seen_first = dmp_first;
     seen_re = dmp_re;
@@ -418,8 +491,18 @@ module tetbury_ce_tb;
       frame = line_frame[driven_line];
       index = line_index[driven_line];
       lines_sent++;
-      if (frame >= 0 && index == 0)
+      if (frame >= 0 && index == 0) begin
         first_seen[frame] = 1'b1;
+        stream_frame++;
+      end
+      stream_index = index;
+      if (plan_on && frame >= 0 && stream_frame >= 0 && stream_frame < MAX_FRAMES &&
+          index == plan_start[stream_frame]) begin
+        if (plan_frame >= 0)
+          fail($sformatf("bench: the response of stream frame %0d overlaps the next", plan_frame));
+        plan_frame = stream_frame;
+        plan_tap = 0;
+      end
       if (frame >= 0 && index == 254) begin
         sample254_cycle[frame] = core_cycle;
         sample254_ns[frame] = $realtime;
@@ -444,7 +527,29 @@ module tetbury_ce_tb;
       response_active = response_queue.pop_front();
       response_tap = 0;
     end
-    if (decoy_active) begin
+    if (plan_frame >= 0) begin
+      // the true response comes last, ending near the end of the flood
+      if (plan_tap == 0) begin
+        if (plan_flood[plan_frame] && stream_frame != plan_frame)
+          fail($sformatf("bench: responses of stream frame %0d ran into the next frame", plan_frame));
+        plan_true = !plan_flood[plan_frame] || stream_index + RESPONSE_SAMPLES >= frame_length - FLOOD_MARGIN;
+        if (plan_true && plan_flood[plan_frame])
+          $display("stream frame %0d: responses back to back from sample %0d, the true one from sample %0d",
+                   plan_frame, plan_start[plan_frame], stream_index);
+      end
+      word = plan_true ? case_responses[plan_response[plan_frame] * RESPONSE_LINES + 1 + plan_tap] : $urandom;
+      syn_cir_valid <= #(DRIVE_NS) 1'b1;
+      syn_cir_first <= #(DRIVE_NS) (plan_tap == 0);
+      syn_cir_phase <= #(DRIVE_NS) plan_tap == 0 ? 8'(plan_phase[plan_frame]) : 8'($urandom);
+      syn_cir_re <= #(DRIVE_NS) word[31:16];
+      syn_cir_im <= #(DRIVE_NS) word[15:0];
+      plan_tap++;
+      if (plan_tap == TAPS) begin
+        plan_tap = 0;
+        if (plan_true)
+          plan_frame = -1;
+      end
+    end else if (decoy_active) begin
       syn_cir_valid <= #(DRIVE_NS) 1'b1;
       syn_cir_first <= #(DRIVE_NS) (response_tap == 0);
       syn_cir_phase <= #(DRIVE_NS) 8'($urandom);
@@ -519,7 +624,7 @@ module tetbury_ce_tb;
 
   function automatic bit stream_busy();
     return segment_active || segment_queue.size() > 0 || driven_line >= 0 || response_active >= 0 ||
-           response_queue.size() > 0 || decoy_active;
+           response_queue.size() > 0 || decoy_active || plan_frame >= 0;
   endfunction
 
   task automatic queue_lines(input int first_line, input int last_line, input int gap, input bit responses);
@@ -556,6 +661,25 @@ module tetbury_ce_tb;
     end
   endtask
 
+  // planned responses from here on, where a start of -1 sends none
+  task automatic plan_clear();
+    for (int f = 0; f < MAX_FRAMES; f++) begin
+      plan_start[f] = -1;
+      plan_flood[f] = 1'b0;
+      plan_phase[f] = 0;
+      plan_response[f] = 0;
+    end
+    plan_on = 1'b1;
+  endtask
+
+  task automatic plan_frame_response(input int frame, input int start, input bit flood, input int phase,
+                                     input int response);
+    plan_start[frame] = start;
+    plan_flood[frame] = flood;
+    plan_phase[frame] = phase;
+    plan_response[frame] = response;
+  endtask
+
   task automatic add_decoys();
     if (segment_queue.size() > 0)
       segment_queue[segment_queue.size() - 1].decoys = 1'b1;
@@ -590,6 +714,7 @@ module tetbury_ce_tb;
   endtask
 
   task automatic clear_stream_marks();
+    stream_frame = -1;
     for (int f = 0; f < MAX_FRAMES; f++) begin
       sample254_seen[f] = 1'b0;
       first_seen[f] = 1'b0;
@@ -604,7 +729,18 @@ module tetbury_ce_tb;
     bit next_ready;
     int block;
     symbol = {seen_first, seen_csi, seen_im, seen_re};
-    if (hold_pending && !hold_exempt) begin
+
+    // the port is emptied after a realignment, and nothing on it counts until dmp_valid is low
+    if (flushing) begin
+      flush_edges++;
+      if (!seen_valid)
+        flushing = 1'b0;
+      else if (flush_edges > FLUSH_EDGES)
+        fail($sformatf("dmp_valid still high %0d clk_half cycles after a realignment or reset", flush_edges));
+      hold_pending = 1'b0;
+      hold_exempt = 1'b0;
+    end
+    if (!flushing && hold_pending && !hold_exempt) begin
       block = current_block;
       if (symbol_index == 0)
         block = expected_blocks.size() > 0 ? expected_blocks[0] : -1;
@@ -614,11 +750,16 @@ module tetbury_ce_tb;
         fail($sformatf("symbol changed while dmp_ready was low (frame %0d, subcarrier %0d)", block, symbol_index));
     end
     hold_exempt = 1'b0;
-    if (seen_valid && !dmp_ready)
-      frame_blocked++;
-    if (seen_valid && dmp_ready)
-      take_symbol();
-    hold_pending = seen_valid && !dmp_ready;
+    if (!flushing) begin
+      if (seen_valid && !dmp_ready)
+        frame_blocked++;
+      if (seen_valid && dmp_ready) begin
+        take_symbol();
+        if (symbol_index == 1 && frame_stall > 0)
+          stall_hold = frame_stall;
+      end
+      hold_pending = seen_valid && !dmp_ready;
+    end
     held_symbol = symbol;
 
     next_ready = 1'b1;
@@ -629,6 +770,10 @@ module tetbury_ce_tb;
         stall_left--;
         next_ready = frame_blocked >= STALL_BUDGET;
       end
+    end
+    if (stall_hold > 0) begin
+      stall_hold--;
+      next_ready = 1'b0;
     end
     if (ready_hold)
       next_ready = 1'b0;
@@ -652,7 +797,7 @@ module tetbury_ce_tb;
       fail($sformatf("dmp_first at subcarrier %0d of frame %0d", symbol_index, current_block));
     end
     word = case_expected[current_block * SYMBOLS + symbol_index];
-    if (seen_re != word[11:0] || seen_im != word[23:12] || seen_csi != word[29:24])
+    if (check_values && (seen_re != word[11:0] || seen_im != word[23:12] || seen_csi != word[29:24]))
       fail($sformatf("frame %0d subcarrier %0d: expected re %0d im %0d csi %0d, got re %0d im %0d csi %0d",
                      current_block, symbol_index, $signed(word[11:0]), $signed(word[23:12]), word[29:24],
                      $signed(seen_re), $signed(seen_im), seen_csi));
@@ -665,6 +810,9 @@ module tetbury_ce_tb;
       frames_received++;
       if (frame_blocked > most_blocked)
         most_blocked = frame_blocked;
+      if (frame_stall > 0 && frame_blocked != frame_stall)
+        fail($sformatf("bench: frame %0d was held for %0d clk_half cycles, not %0d", current_block, frame_blocked,
+                       frame_stall));
       $display("frame %0d of %s drained at core cycle %0d (%0d blocked clk_half cycles)", current_block, case_name,
                core_cycle, frame_blocked);
       if (sample254_seen[current_block + 1])
@@ -683,6 +831,9 @@ module tetbury_ce_tb;
     frame_blocked = 0;
     hold_pending = 1'b0;
     hold_exempt = 1'b1;
+    stall_hold = 0;
+    flushing = 1'b1;
+    flush_edges = 0;
     expected_blocks.delete();
   endtask
 
@@ -1342,22 +1493,37 @@ module tetbury_ce_tb;
     check_counters(1, 1, 0, 0, "at the end of the stream");
   endtask
 
+  // out-of-phase div_sync while frame 0 drains and frame 1 is written, with dmp_ready high or held low
+  task automatic realign_in_drain(input bit stalled, input int realignments);
+    clear_stream_marks();
+    expect_frames(0, 1);
+    queue_lines(frame_start[0], frame_start[1] + 2599, 0, 1'b1);
+    wait_symbols(symbols_received + 1000);
+    if (stalled) begin
+      ready_hold = 1'b1;
+      repeat (40)
+        @(posedge clk_core);
+    end
+    cut_at_sync = 1'b1;
+    pulse_div_sync_offset(1 + $urandom_range(0, 2));
+    if (!valid_at_sync)
+      fail("bench: dmp_valid was low at the realignment");
+    repeat (40)
+      @(posedge clk_core);
+    ready_hold = 1'b0;
+    expect_status_bits(STATUS_ALIGNED | STATUS_BUSY, STATUS_ALIGNED, "STATUS after a realignment");
+    check_counters(0, 0, 0, realignments, "after a realignment");
+    wait_stream_idle();
+  endtask
+
   task automatic run_realign();
     int target;
-    watchdog_cycles = 230000;
+    watchdog_cycles = 330000;
     load_case("pn420_4qam");
     power_up(1'b1);
     configure(case_control);
-
-    // out-of-phase div_sync while frame 0 drains and frame 1 is written
-    expect_frames(0, 1);
-    queue_lines(frame_start[0], frame_start[1] + 2599, 0, 1'b1);
-    wait_symbols(1000);
-    cut_at_sync = 1'b1;
-    pulse_div_sync_offset(1 + $urandom_range(0, 2));
-    expect_status_bits(STATUS_ALIGNED | STATUS_BUSY, STATUS_ALIGNED, "STATUS after a realignment");
-    check_counters(0, 0, 0, 1, "after a realignment");
-    wait_stream_idle();
+    foreach (realign_stalls[i])
+      realign_in_drain(realign_stalls[i], i + 1);
 
     // the stream again, with in-phase pulses that must change nothing
     clear_stream_marks();
@@ -1374,7 +1540,7 @@ module tetbury_ce_tb;
     wait_frames(target);
     repeat (2000)
       @(posedge clk_core);
-    check_counters(1, 1, 0, 1, "at the end of the stream");
+    check_counters(1, 1, 0, realign_stalls.size(), "at the end of the stream");
     expect_status_bits(STATUS_ALIGNED | STATUS_BUSY, STATUS_ALIGNED, "STATUS at the end");
     clear_counters();
     clear_meets_count();
@@ -1753,6 +1919,109 @@ module tetbury_ce_tb;
     finish_case_stream(case_blocks, target);
   endtask
 
+  // frame 0 with one early response, then frame 1 with responses back to back at the full tap rate
+  // through frame 0's processing, the last of them its true one
+  task automatic traffic_budget(input string name);
+    int target;
+    load_case(name);
+    watchdog_cycles = core_cycle + 200000;
+    restart_block(case_control);
+    plan_clear();
+    plan_frame_response(0, EARLY_RESPONSE, 1'b0, response_phase(0), response_of_frame[0]);
+    plan_frame_response(1, FLOOD_START, 1'b1, response_phase(1), response_of_frame[1]);
+    target = frames_received + 2;
+    expect_frames(0, 2);
+    queue_lines(frame_start[0], frame_start[2] + TAIL_SAMPLES - 1, 0, 1'b0);
+    finish_case_stream(2, target);
+    plan_on = 1'b0;
+    note_frame_cycles(0);
+  endtask
+
+  task automatic note_frame_cycles(input int block);
+    int cycles;
+    if (!sample254_seen[block + 1] || !frame_end_seen[block])
+      fail($sformatf("bench: frame %0d of %s has no measured time", block, case_name));
+    cycles = int'(frame_end_cycle[block] - sample254_cycle[block + 1]);
+    if (cycles > worst_frame_cycles)
+      worst_frame_cycles = cycles;
+    if (cycles > FRAME_CYCLE_LIMIT)
+      fail($sformatf("frame %0d of %s takes %0d core cycles with responses back to back, the limit is %0d", block,
+                     case_name, cycles, FRAME_CYCLE_LIMIT));
+  endtask
+
+  // twelve frames with responses back to back, each drain held for the whole stall allowance
+  task automatic stalled_traffic();
+    int target;
+    load_case("long_stream");
+    watchdog_cycles = core_cycle + 800000;
+    restart_block(case_control);
+    plan_clear();
+    for (int f = 0; f < 12; f++)
+      plan_frame_response(f, FLOOD_START, 1'b1, response_phase(f), response_of_frame[f]);
+    stall_enable = 1'b0;
+    frame_stall = FRAME_STALL;
+    target = frames_received + 12;
+    expect_frames(0, 12);
+    queue_lines(frame_start[0], frame_start[12] + TAIL_SAMPLES - 1, 0, 1'b0);
+
+    // only the partial frame at the end may be dropped
+    for (int b = 0; b < 12; b++) begin
+      wait_frames(target - 12 + b + 1);
+      if (!first_seen[12])
+        expect_register(ADDR_FRAMES_DROPPED, 16'd0, $sformatf("FRAMES_DROPPED after stalled frame %0d", b));
+    end
+    finish_case_stream(12, target);
+    frame_stall = 0;
+    plan_on = 1'b0;
+  endtask
+
+  // five frames and the head of a sixth, with every response at one sample of its frame and frame 3's
+  // phase away from the prediction. A case with fewer frames repeats them.
+  task automatic phase_compare(input string name, input bit refine, input int response_sample);
+    int period;
+    int full;
+    int target;
+    load_case(name);
+    watchdog_cycles = core_cycle + 450000;
+    case_control[1] = refine;
+    restart_block(case_control);
+    period = phase_period();
+    if (period == 0)
+      fail($sformatf("bench: case %s has no variable phase", name));
+    full = case_frames - 1;
+    plan_clear();
+    for (int f = 0; f < 5; f++)
+      plan_frame_response(f, response_sample, 1'b0, (response_phase(0) + f + (f >= 3 ? PHASE_JUMP : 0)) % period,
+                          response_of_frame[f % full]);
+    for (int f = 0; f < 5; f++)
+      queue_lines(frame_start[f % full], frame_start[f % full + 1] - 1, 0, 1'b0);
+    queue_lines(frame_start[5 % full], frame_start[5 % full] + TAIL_SAMPLES - 1, 0, 1'b0);
+
+    // the phases are the bench's own, so the soft symbols are not the case's
+    check_values = 1'b0;
+    target = frames_received + 5;
+    expect_frames(0, 5);
+    wait_frames(target);
+    wait_stream_idle();
+    repeat (2000)
+      @(posedge clk_core);
+    check_counters(5, 1, 1, 0, $sformatf("after a phase jump, %s, REFINE %0d, responses at sample %0d", name,
+                                         refine, response_sample));
+    check_values = 1'b1;
+    plan_on = 1'b0;
+  endtask
+
+  typedef struct {
+    string name;
+    bit refine;
+    int response_sample;
+  } phase_case_t;
+
+  string budget_cases [$];
+  phase_case_t phase_cases [$];
+  bit stalled_frames = 1'b0;
+  bit realign_stalls [$] = '{1'b0, 1'b1};
+
   initial begin
     clear_stream_marks();
     if (!$value$plusargs("test=%s", test_name))
@@ -1764,20 +2033,33 @@ module tetbury_ce_tb;
         run_idle();
         run_test_mode();
       end
-      "modes": run_modes();
+      "modes": begin
+        run_modes();
+        budget_cases = '{"pn595_16qam", "pn945_32qam", "workload"};
+      end
       "norefine": begin
         run_norefine();
         run_saturation();
+        phase_cases = '{'{"long_stream", 1'b0, LATE_RESPONSE}, '{"long_stream", 1'b0, EARLY_RESPONSE}};
       end
       "stall": begin
         run_stall();
         run_no_free_slot();
+        stalled_frames = 1'b1;
       end
-      "phase_jump": run_phase_jump();
+      "phase_jump": begin
+        run_phase_jump();
+        phase_cases = '{'{"long_stream", 1'b1, EARLY_RESPONSE}, '{"long_stream", 1'b1, LATE_RESPONSE},
+                        '{"pn945_32qam", 1'b1, LATE_RESPONSE}};
+      end
       "config": run_config();
       "core_reset": run_core_reset();
       "sys_reset": run_sys_reset();
-      "realign": run_realign();
+      "realign", "realign_stall": begin
+        if (test_name == "realign_stall")
+          realign_stalls = '{1'b1};
+        run_realign();
+      end
       "no_sync": run_no_sync();
       "drops": begin
         run_drops();
@@ -1787,8 +2069,26 @@ module tetbury_ce_tb;
       "writer_cuts": run_writer_cuts();
       "no_free_slot": run_no_free_slot();
       "saturation": run_saturation();
+      "budget_pn420": budget_cases = '{"workload"};
+      "budget_pn595": budget_cases = '{"pn595_16qam"};
+      "budget_pn945": budget_cases = '{"pn945_32qam"};
+      "stalled_traffic": stalled_frames = 1'b1;
+      "phase_early": phase_cases = '{'{"long_stream", 1'b1, EARLY_RESPONSE}};
+      "phase_late": phase_cases = '{'{"long_stream", 1'b1, LATE_RESPONSE}};
+      "phase_norefine_early": phase_cases = '{'{"long_stream", 1'b0, EARLY_RESPONSE}};
+      "phase_norefine_late": phase_cases = '{'{"long_stream", 1'b0, LATE_RESPONSE}};
+      "phase_pn945": phase_cases = '{'{"pn945_32qam", 1'b1, LATE_RESPONSE}};
       default: fail($sformatf("unknown test %s", test_name));
     endcase
+
+    // these tasks are called from one place only, because every call site is inlined into one long
+    // function that takes minutes to compile
+    foreach (budget_cases[i])
+      traffic_budget(budget_cases[i]);
+    if (stalled_frames)
+      stalled_traffic();
+    foreach (phase_cases[i])
+      phase_compare(phase_cases[i].name, phase_cases[i].refine, phase_cases[i].response_sample);
     if (expected_blocks.size() != 0)
       fail($sformatf("%0d expected frames never came out", expected_blocks.size()));
     pass();
