@@ -4,7 +4,7 @@ Design review record
 
 The plan was reviewed against the requirements before design work started, by readers who worked
 concrete cases through it: ordinary operation, limits and mode changes, and budgets. A second
-reading added cases S1 to S6, and the implementation added W1 to W4. Each row gives the failing
+reading added cases S1 to S6, and the implementation added W1 to W7. Each row gives the failing
 case, its severity, the fix (or why there is none) and the test or run that covers it. Bench runs
 are named by their plusargs.
 
@@ -139,7 +139,7 @@ are named by their plusargs.
      - EQ2 cannot hide inside the drain: the drain runs in subcarrier order and the workspace holds
        the transform's order, so the drain can only start after EQ2 has finished.
      - minor
-     - EQ2 runs first (3,800 cycles); the workload run measures 48,650 cycles at 12 lanes, within
+     - EQ2 runs first (3,800 cycles); the workload run measures 47,980 cycles at 16 lanes, within
        52,000.
      - bench +test=workload, figure frame_cycles
    * - W2
@@ -170,3 +170,30 @@ are named by their plusargs.
        decided that it changes A_DIN in read cycles.
      - make rules (run rules-1 catches all five); pending row ``tetbury_ce:mutants:all`` (run
        mutants-5)
+   * - W5
+     - A delivered phase is compared with its prediction only at the start of step 6, and only when
+       the response is complete then. A phase jump whose response comes after that, or any jump with
+       refinement off, is never counted in PHASE_MISMATCHES.
+     - serious
+     - the prediction stays open until it is compared, and is compared at the start of the
+       successor frame's processing when step 6 did not; it is lost when that frame is dropped or a
+       new frame is written into its slot.
+     - bench +test=phase_jump, +test=norefine (early and late responses, PN420 and PN945)
+   * - W6
+     - The frame writer takes u_cir ahead of CONV. With responses back to back at the full tap rate,
+       CONV at 12 lanes takes about 7,550 cycles in steps 1 and 6, the frame 52,226 cycles, and the
+       3,000-cycle stall allowance drops two of twelve frames.
+     - serious
+     - LANES is 16, the planned figure: CONV takes at most 5,516 cycles under that traffic, hidden
+       by T_H, and the worst frame is 48,184 cycles.
+     - bench +test=modes (each header mode), +test=stall (twelve frames with stalls), figure
+       frame_cycles and goal bench_max_frame_cycles
+   * - W7
+     - A realignment resets the clk_half domain from a clk_core register at the edge after the
+       ``div_sync`` edge, which is no clk_half edge, so the demapper port's outputs clear 10 ns before
+       the demapper samples them.
+     - serious
+     - the port registers are reset by ``rst_core_n`` alone and clear synchronously at the clk_half
+       edge E + 2, with the clk_half gate held open while the divided domains are in reset.
+     - bench +test=realign (outputs judged against the demapper's own clk_half edges, with
+       ``dmp_ready`` high and in a stall)

@@ -46,6 +46,11 @@ at E + 2. DECISION_CHANGES and STATUS.CHANGES_VALID read 0 after it. Frames in h
 are not counted as dropped, and frame writing restarts at slot A. The first transfer that the
 sample and response ports take after a realignment is given under Resets.
 
+The demapper port's outputs change only after clk_half edges, across a realignment too. They hold
+their values until the clk_half edge E + 2 and are cleared there, so a symbol that the port shows at
+E + 2 is taken then when ``dmp_ready`` is high. It is a symbol of the lost frame, which is not
+completed.
+
 Ports
 =====
 
@@ -281,7 +286,8 @@ rises, so a ``div_sync`` sampled at that edge is ignored and the first one taken
 third. With E the clk_core edge that samples a ``div_sync``, the sample and response ports take
 their first transfer at the clk_qtr edge E + 12 after the ``div_sync`` that ends a core reset, and
 at E + 16 after a realignment. While a domain is in reset, the port that it serves accepts no
-transfer: ``dmp_valid`` and ``reg_ack`` are low and samples and taps are discarded.
+transfer: ``dmp_valid`` and ``reg_ack`` are low and samples and taps are discarded. After a
+realignment ``dmp_valid`` is low from the clk_half edge E + 2 (Clocks).
 
 .. list-table::
    :header-rows: 1

@@ -101,8 +101,12 @@ arrives with response n, and runs from 0 to 224 (PN420) or 0 to 199 (PN945). PN5
 CONV1 needs header n+1's phase before response n+1 arrives, so it uses the prediction p(n) + 1,
 modulo the phase count of header n+1's mode, 225 for PN420 or 200 for PN945. CONV2 uses the
 delivered phase when response n+1 is complete at the start of step 6, and the prediction otherwise.
-A delivered phase that differs from the prediction is counted in PHASE_MISMATCHES. A frame whose
-predecessor was not processed has no prediction, and its phase is not compared.
+A delivered phase that differs from the prediction is counted in PHASE_MISMATCHES. The comparison
+is made at the start of step 6 when response n+1 is complete then, and otherwise at the clk_core
+edge at which frame n+1's processing starts, with or without refinement. The count follows at the
+next clk_core edge. A frame whose predecessor was not processed has no prediction, and its phase is
+not compared. Neither are the phases of fixed-phase and PN595 headers, nor that of a frame that is
+dropped before its processing starts.
 
 Number formats
 ==============
@@ -322,8 +326,11 @@ a whole transform about 5,800 cycles. COPY writes one workspace word a cycle, an
 subcarrier a cycle. The drain moves one soft symbol each clk_half cycle in subcarrier order, which is
 not the workspace order, so it starts after EQ2 has finished. CONV computes 255 outputs of 256 taps
 with LANES accumulators, one tap a cycle for each group of LANES outputs, so it takes
-256 ceil(255 / LANES) + 2 LANES + 9 cycles plus stalls: 5,665 at 12 lanes, which T_H hides, and
-8,217 at 8 lanes, which it does not. LANES is 12.
+256 ceil(255 / LANES) + 2 LANES + 9 cycles plus stalls. LANES is 16, which gives 4,137 cycles. The
+frame writer has priority at u_cir, and the response port may deliver a tap every clk_qtr cycle, so
+a response arriving during CONV stalls one read in four. CONV then takes up to 5,516 cycles, which
+T_H's 5,805 still hide with 289 to spare. At 12 lanes the same traffic stretched CONV to about
+7,550 cycles and each of steps 1 and 6 by about 1,750.
 
 .. list-table::
    :header-rows: 1
@@ -331,7 +338,7 @@ with LANES accumulators, one tap a cycle for each group of LANES outputs, so it 
    * - Step
      - Cycles, from the units' own benches
    * - T_H0 with CONV1
-     - 5,805 (CONV 5,665 without stalls)
+     - 5,805 (CONV 4,137 without stalls)
    * - COPY1
      - 1,896
    * - T_Y1
@@ -355,9 +362,10 @@ with LANES accumulators, one tap a cycle for each group of LANES outputs, so it 
 
 The limit is 52,000 cycles, measured from the sample-port transfer that delivers sample 254 of header
 n+1 to the demapper-port transfer of frame n's last soft symbol. The testbench's workload run
-measures 48,650 cycles (figure frame_cycles), so the margin is 3,350 cycles (6%). The 720 cycles
-over the sum are the start latency, step changes, u_cir stalls of CONV behind the frame writer and
-the transform engine, and the last symbol's crossing into clk_half.
+measures 47,980 cycles, and the worst of its runs is 48,184, with the next frame's responses back to
+back at the full tap rate through both CONV steps (figure frame_cycles, run bench-rtl-2). The margin
+is 3,816 cycles (7%). The cycles over the sum are the start latency, step changes and the last
+symbol's crossing into clk_half.
 
 Units
 =====

@@ -21,6 +21,7 @@ module clock_reset
   output logic                      rst_core_sync_n,
   output logic                      rst_frame_n,
   output logic                      rst_half_n,
+  output logic                      port_clear,
   output logic                      rst_qtr_n,
   output logic                      rst_sys_sync_n,
   output logic                      qtr_window,
@@ -167,6 +168,11 @@ module clock_reset
   assign rst_half_n = test_mode ? rst_core_n : half_sync_n;
   assign rst_qtr_n = test_mode ? rst_core_n : qtr_sync_n;
 
+  // The demapper port registers are not on the divided resets, which a realignment asserts between
+  // clk_half edges. They clear synchronously while the divided domains are held, so the clk_half
+  // gate stays open for them.
+  assign port_clear = ~divided_run;
+
   // root clock gates
   assign test_enable = scan_en | test_mode;
 
@@ -181,7 +187,7 @@ module clock_reset
 
   clock_gate u_half_gate (
     .clk         (clk_half),
-    .enable      (half_gate_en),
+    .enable      (half_gate_en | port_clear),
     .test_enable (test_enable),
     .gated_clk   (half_gclk)
   );

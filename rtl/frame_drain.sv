@@ -3,6 +3,8 @@ module frame_drain (
   input  logic        rst_n,
   input  logic        half_gclk,
   input  logic        rst_half_n,
+  input  logic        rst_port_n,
+  input  logic        port_clear,
   input  logic        half_window,
 
   input  logic        start,
@@ -227,11 +229,6 @@ module frame_drain (
       buffer_read <= '0;
       buffer_write <= '0;
       buffer_count <= '0;
-      dmp_valid <= 1'b0;
-      dmp_first <= 1'b0;
-      dmp_re <= '0;
-      dmp_im <= '0;
-      dmp_csi <= '0;
       accept_toggle <= 1'b0;
     end else begin
       accept_toggle <= accept_toggle ^ transfer;
@@ -243,8 +240,25 @@ module frame_drain (
         buffer_read <= buffer_read + 2'd1;
       end
       buffer_count <= buffer_count + {2'd0, push} - {2'd0, take_buffer};
+    end
+  end
 
-      if (take_buffer) begin
+  // port registers
+  always_ff @(posedge half_gclk or negedge rst_port_n) begin
+    if (!rst_port_n) begin
+      dmp_valid <= 1'b0;
+      dmp_first <= 1'b0;
+      dmp_re <= '0;
+      dmp_im <= '0;
+      dmp_csi <= '0;
+    end else begin
+      if (port_clear) begin
+        dmp_valid <= 1'b0;
+        dmp_first <= 1'b0;
+        dmp_re <= '0;
+        dmp_im <= '0;
+        dmp_csi <= '0;
+      end else if (take_buffer) begin
         dmp_valid <= 1'b1;
         dmp_first <= buffer[buffer_read][30];
         dmp_csi <= buffer[buffer_read][29:24];

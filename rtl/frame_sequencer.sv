@@ -5,6 +5,8 @@ module frame_sequencer
   input  logic                          rst_n,
   input  logic                          half_gclk,
   input  logic                          rst_half_n,
+  input  logic                          rst_port_n,
+  input  logic                          port_clear,
   input  logic                          half_window,
 
   input  logic [1:0]                    frame_ready,
@@ -12,6 +14,7 @@ module frame_sequencer
   input  logic [1:0][1:0]               frame_header,
   input  logic [1:0]                    frame_variable,
   input  logic [1:0][7:0]               response_phase,
+  input  logic [1:0]                    frame_generation,
   input  logic                          writer_dropped,
   output logic [1:0]                    slot_release,
 
@@ -77,6 +80,9 @@ module frame_sequencer
   logic        refine;
   logic        variable_head;
   logic [7:0]  phase_predicted;
+  logic        prediction_open;
+  logic        prediction_slot;
+  logic        prediction_generation;
   logic [11:0] change_count;
 
   // units of each step
@@ -133,6 +139,13 @@ module frame_sequencer
   logic        delivered;
   assign delivered = variable_head & response_complete[~slot];
 
+  // A prediction that step 6 did not compare is compared when header n+1's frame starts. It is
+  // lost when that frame is dropped, or when a new frame is written into its slot.
+  logic        successor_kept;
+  logic        successor_delivered;
+  assign successor_kept = prediction_open & (frame_generation[prediction_slot] == prediction_generation);
+  assign successor_delivered = successor_kept & (ready_slot == prediction_slot) & response_complete[ready_slot];
+
   // pending dones
   logic        pending_transform;
   logic        pending_equalizer;
@@ -161,6 +174,8 @@ module frame_sequencer
     .rst_n      (rst_n),
     .half_gclk  (half_gclk),
     .rst_half_n (rst_half_n),
+    .rst_port_n (rst_port_n),
+    .port_clear (port_clear),
     .half_window(half_window),
     .start      (drain_start),
     .done       (drain_done),
@@ -199,6 +214,9 @@ module frame_sequencer
       refine <= 1'b0;
       variable_head <= 1'b0;
       phase_predicted <= '0;
+      prediction_open <= 1'b0;
+      prediction_slot <= 1'b0;
+      prediction_generation <= 1'b0;
       change_count <= '0;
       slot_release <= '0;
       transform_start <= 1'b0;
@@ -237,12 +255,15 @@ module frame_sequencer
       own_drop <= 1'b0;
       event_frame_done <= 1'b0;
       event_phase_mismatch <= 1'b0;
+      prediction_open <= successor_kept;
 
       case (state)
         // a frame without a complete response is dropped when it could start; the
         // release pulse masks frame_ready for the cycle it takes the writer to see it
         IDLE: begin
           if ((|frame_ready) & ~(|slot_release)) begin
+            prediction_open <= 1'b0;
+            event_phase_mismatch <= successor_delivered & (response_phase[ready_slot] != phase_predicted);
             if (response_complete[ready_slot]) begin
               state <= SETUP;
               status_busy <= 1'b1;
@@ -256,6 +277,8 @@ module frame_sequencer
               conv_header_head <= header_head;
               variable_head <= phased_head;
               conv_phase_tail <= phased_tail ? response_phase[ready_slot] : 8'd0;
+              prediction_slot <= ~ready_slot;
+              prediction_generation <= frame_generation[~ready_slot];
             end else begin
               slot_release[ready_slot] <= 1'b1;
               own_drop <= 1'b1;
@@ -265,6 +288,7 @@ module frame_sequencer
 
         SETUP: begin
           phase_predicted <= variable_head ? phase_wrapped : 8'd0;
+          prediction_open <= variable_head;
           conv_phase_head <= variable_head ? phase_wrapped : 8'd0;
           step <= 4'd1;
           state <= LAUNCH;
@@ -275,6 +299,7 @@ module frame_sequencer
             if (delivered) begin
               conv_phase_head <= response_phase[~slot];
               event_phase_mismatch <= response_phase[~slot] != phase_predicted;
+              prediction_open <= 1'b0;
             end
           end
           state <= START;

@@ -30,6 +30,7 @@ module frame_writer
   output logic [1:0][1:0]         frame_header,
   output logic [1:0]              frame_variable,
   output logic [1:0][7:0]         response_phase,
+  output logic [1:0]              frame_generation,
   output logic                    writer_dropped,
   input  logic [1:0]              slot_release
 );
@@ -100,6 +101,7 @@ module frame_writer
   logic [1:0][1:0] slot_header;
   logic [1:0]      slot_variable;
   logic [1:0][7:0] slot_phase;
+  logic [1:0]      slot_generation;
 
   // response being written
   logic        cir_active;
@@ -149,6 +151,7 @@ module frame_writer
   logic [1:0][1:0] slot_header_next;
   logic [1:0]      slot_variable_next;
   logic [1:0][7:0] slot_phase_next;
+  logic [1:0]      slot_generation_next;
   logic            cir_active_next;
   logic [7:0]      tap_next;
   logic [3:0]      fb_req_next;
@@ -193,6 +196,7 @@ module frame_writer
     slot_header_next = slot_header;
     slot_variable_next = slot_variable;
     slot_phase_next = slot_phase;
+    slot_generation_next = slot_generation;
     cir_active_next = cir_active;
     tap_next = tap;
     fb_req_next = '0;
@@ -245,6 +249,7 @@ module frame_writer
         cir_complete_next[target] = 1'b0;
         slot_header_next[target] = header_core;
         slot_variable_next[target] = variable_core;
+        slot_generation_next[target] = ~slot_generation[target];
       end else begin
         writing_next = 1'b0;
         if (enable_qtr) begin
@@ -384,6 +389,7 @@ module frame_writer
       slot_header <= '0;
       slot_variable <= '0;
       slot_phase <= '0;
+      slot_generation <= '0;
       cir_active <= 1'b0;
       tap <= '0;
       fb_req <= '0;
@@ -410,6 +416,7 @@ module frame_writer
       slot_header <= slot_header_next;
       slot_variable <= slot_variable_next;
       slot_phase <= slot_phase_next;
+      slot_generation <= slot_generation_next;
       cir_active <= cir_active_next;
       tap <= tap_next;
       fb_req <= fb_req_next;
@@ -474,6 +481,7 @@ module frame_writer
       frame_header <= '0;
       frame_variable <= '0;
       response_phase <= '0;
+      frame_generation <= '0;
       drop_count_core <= '0;
     end else begin
       live_core <= live;
@@ -482,6 +490,7 @@ module frame_writer
       frame_header <= slot_header;
       frame_variable <= slot_variable;
       response_phase <= slot_phase;
+      frame_generation <= slot_generation;
       drop_count_core <= drop_count;
     end
   end

@@ -1,5 +1,5 @@
 module tetbury_ce #(
-  parameter int LANES = 12
+  parameter int LANES = 16
 ) (
   input  logic        clk_core,
   input  logic        clk_sys,
@@ -56,6 +56,7 @@ module tetbury_ce #(
   logic                      rst_core_sync_n;
   logic                      rst_frame_n;
   logic                      rst_half_n;
+  logic                      port_clear;
   logic                      rst_qtr_n;
   logic                      rst_sys_sync_n;
   logic                      qtr_window;
@@ -84,6 +85,7 @@ module tetbury_ce #(
     .rst_core_sync_n (rst_core_sync_n),
     .rst_frame_n     (rst_frame_n),
     .rst_half_n      (rst_half_n),
+    .port_clear      (port_clear),
     .rst_qtr_n       (rst_qtr_n),
     .rst_sys_sync_n  (rst_sys_sync_n),
     .qtr_window      (qtr_window),
@@ -178,6 +180,7 @@ module tetbury_ce #(
   logic [1:0][1:0] frame_header;
   logic [1:0]      frame_variable;
   logic [1:0][7:0] response_phase;
+  logic [1:0]      frame_generation;
   logic            writer_dropped;
   logic [1:0]      slot_release;
 
@@ -207,6 +210,7 @@ module tetbury_ce #(
     .frame_header      (frame_header),
     .frame_variable    (frame_variable),
     .response_phase    (response_phase),
+    .frame_generation  (frame_generation),
     .writer_dropped    (writer_dropped),
     .slot_release      (slot_release)
   );
@@ -216,12 +220,15 @@ module tetbury_ce #(
     .rst_n                  (rst_frame_n),
     .half_gclk              (half_gclk),
     .rst_half_n             (rst_half_n),
+    .rst_port_n             (rst_core_sync_n),
+    .port_clear             (port_clear),
     .half_window            (half_window),
     .frame_ready            (frame_ready),
     .response_complete      (response_complete),
     .frame_header           (frame_header),
     .frame_variable         (frame_variable),
     .response_phase         (response_phase),
+    .frame_generation       (frame_generation),
     .writer_dropped         (writer_dropped),
     .slot_release           (slot_release),
     .transform_start        (transform_start),
