@@ -363,7 +363,7 @@ T_H's 5,805 still hide with 289 to spare. At 12 lanes the same traffic stretched
 The limit is 52,000 cycles, measured from the sample-port transfer that delivers sample 254 of header
 n+1 to the demapper-port transfer of frame n's last soft symbol. The testbench's workload run
 measures 47,980 cycles, and the worst of its runs is 48,184, with the next frame's responses back to
-back at the full tap rate through both CONV steps (figure frame_cycles, run bench-rtl-2). The margin
+back at the full tap rate through both CONV steps (figure frame_cycles, run fn-1). The margin
 is 3,816 cycles (7%). The cycles over the sum are the start latency, step changes and the last
 symbol's crossing into clk_half.
 
