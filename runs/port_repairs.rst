@@ -105,3 +105,49 @@ Known weaknesses of these checks:
 * The output-edge monitor resolves simulation time steps only, so in zero-delay simulation it can't
   order changes within a step.
 * The phase cases check the counters, not the symbols, because their phases are the bench's own.
+
+The new layout
+==============
+
+Run final-19 builds the repaired RTL from synthesis at 8 threads, with the flow of this commit and
+release 1.1's outline, beside the bench and CI runs above. The outline holds the 16 lanes: the
+floorplan's utilization is 52.28% against 52.0% at the freeze.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Time
+     - Setup, slow
+     - Hold, fast
+     - Other
+   * - placement
+     - 786 s
+     - +0.011 ns after repair (-1.896 ns before, in the spill copy's write address)
+     -
+     - 70,146 instances mirrored
+   * - clock tree
+     - 1,281 + 215 + 91 s
+     - +0.001 ns
+     - +0.030 ns
+     -
+   * - global route
+     - 2,525 s
+     - -0.255 ns (TNS -0.272 ns), a transform-engine path from kernel 7 into the output format
+     - +0.038 ns
+     - 0 overflow after 13 extra iterations; 3,320 antenna diodes at the macros
+   * - detailed route
+     - 3,071 s
+     -
+     -
+     - 0 violations, 50 antenna nets
+   * - first ECO round
+     - still running at this commit
+     - +0.203 ns after repair on the extracted wires
+     - 6 hold buffers
+     - 72 antenna nets after its first routing, then a second detailed route
+
+Global route read setup 0.28 ns worse than release 1.0's grt-11 (+0.027 ns), on a path that the
+repair does not touch, and the first ECO round repaired it on the extracted wires, as the flow
+expects. The clock ECO, the second round, the hold and antenna stages, the GDS, the views and the
+sign-off of this layout have not been run yet.
