@@ -38,7 +38,7 @@ runs/release_1_1.rst hold the two releases' histories.
 | Bit-exact output against the reference model | every soft symbol and channel state | every bench run and case passes | fn-1 |
 | Coverage of the RTL | 90% of lines and branches | 95.47% of lines, 90.34% of branches | fn-1 |
 | Mutants caught | 85% of 30, 70% of 20 | 25 of 30 (83%), open; control logic 15 of 20, passes | fn-1 |
-| Power and unit rules, monitor bench | every run passes, each survivor fails it | passes on this RTL; fails on each of the five survivors, run on release 1.0's RTL (not yet on this one) | ci-22, rules-1 |
+| Power and unit rules, monitor bench | every run passes, each survivor fails it | passes on this RTL, and fails on each of the five survivors applied to it | ci-22, rules-3 |
 | Control outputs after reset, four-state RTL simulation | no X or Z | dmp_valid, dmp_first and reg_ack known | fn-1 (`make own-reset`) |
 | Utilization at the floorplan, aspect ratio | 52%, 1.4:1 | 52.28% on release 1.1's outline, 1.399 | ci-22 |
 | Gate-level simulation, zero delay, release 1.1 | every run on both netlists | 24 of 24 | eco1-2 |
