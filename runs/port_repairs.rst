@@ -142,12 +142,28 @@ floorplan's utilization is 52.28% against 52.0% at the freeze.
      -
      - 0 violations, 50 antenna nets
    * - first ECO round
-     - still running at this commit
-     - +0.203 ns after repair on the extracted wires
-     - 6 hold buffers
-     - 72 antenna nets after its first routing, then a second detailed route
+     - 77 min
+     - -1.114 ns on the extracted wires before repair, +0.203 ns after it
+     - +0.019 ns before, 6 hold buffers
+     - 1,273 nets rerouted, 112 antenna diodes in one antenna round, 0 violations
+   * - clock ECO
+     - 1,136 s
+     -
+     -
+     - clk_core's sinks from 2.672 to 3.377 ns at slow, target 2.950 ns; 6 balancing cells taken out
+       of five gated branches, none left to take out of the free-running branch (13,326 sinks, up to
+       3.377 ns)
 
 Global route read setup 0.28 ns worse than release 1.0's grt-11 (+0.027 ns), on a path that the
 repair does not touch, and the first ECO round repaired it on the extracted wires, as the flow
-expects. The clock ECO, the second round, the hold and antenna stages, the GDS, the views and the
-sign-off of this layout have not been run yet.
+expects.
+
+The clock ECO found clk_core's latest sink at 3.377 ns on the slow extraction, in the free-running
+branch, whose tree has no balancing cell to take out. Release 1.1 ended at 2.990 ns against the
+limit of 3.0 ns, after two cells were taken out. The tree estimate after the clock tree stage read
+2.848 ns at most, so the routed tree is about 0.5 ns later than its estimate in that branch. Unless
+the second round changes it, this layout misses the insertion delay limit, and the tree's
+free-running branch is the next thing to work on.
+
+The second ECO round was running when this record was written. The hold and antenna stages, the
+GDS, the views and the sign-off of this layout have not been run.

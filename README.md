@@ -22,7 +22,7 @@ by a patch (runs/port_repairs.rst):
 
 The repairs need a new layout, since the convolver's extra lanes can't be added by an ECO. That
 layout (run final-19) has been placed, routed with no violation and taken through the first ECO
-round, but not yet to GDS, and it has not been signed off. Until it has, the last layout is release
+round and the clock ECO, but not yet to GDS, and it has not been signed off. Until it has, the last layout is release
 1.1 (commit c9e4ae5), whose sign-off gives SIGNOFF OPEN on the mutant draw alone. Release 1.1 has the
 three faults that this RTL repairs. **The block is not signed off.**
 
@@ -75,7 +75,9 @@ Open:
 * The layout of this commit's RTL, its views and its sign-off. Run final-19 reached the first ECO
   round: 52.28% utilization at the floorplan, setup +0.011 ns after placement repair and -0.255 ns
   on the global routes (a transform-engine path), 0 overflow, detailed routing with 0 violations and
-  50 antenna nets, and setup +0.203 ns after the first round's repair on the extracted wires.
+  50 antenna nets, and setup +0.203 ns after the first round's repair on the extracted wires. The
+  clock ECO left clk_core's latest sink at 3.377 ns at slow, against the limit of 3.0 ns, in the
+  free-running branch, which has no balancing cell left to take out (runs/port_repairs.rst).
 * The whole-design mutant draw, 25 of 30 on this RTL (fn-1), with the same five survivors as
   releases 1.0 and 1.1. No survivor changes a port. Survivor 11 is a plain miss, since the
   sign-off's set-aside analysis decided that it changes the workspace's write data in read cycles.
