@@ -165,5 +165,6 @@ limit of 3.0 ns, after two cells were taken out. The tree estimate after the clo
 the second round changes it, this layout misses the insertion delay limit, and the tree's
 free-running branch is the next thing to work on.
 
-The second ECO round was running when this record was written. The hold and antenna stages, the
-GDS, the views and the sign-off of this layout have not been run.
+The second ECO round read -0.250 ns on the first round's routed wires and repaired it to +0.200 ns
+on its estimate, and was in its antenna round when this record was written. The hold and antenna
+stages, the GDS, the views and the sign-off of this layout have not been run.
