@@ -13,7 +13,7 @@ ORFS = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk PROJECT=$(
 	NUM_CORES=$(THREADS) WORK_HOME=$(abspath $(BUILD))/orfs RESULTS_DIR=$(abspath $(BUILD))/synth \
 	LOG_DIR=$(abspath $(BUILD))/synth/logs REPORTS_DIR=$(abspath $(BUILD))/synth/reports OBJECTS_DIR=$(abspath $(BUILD))/synth/objects
 
-.PHONY: synth floorplan scan pdn place cts grt route eco clock_eco eco2 hold antenna final gds views signoff signoff-command release ci ci-function ci-layout clean FORCE
+.PHONY: synth floorplan scan pdn place cts grt route eco clock_eco eco2 hold antenna wire_eco final gds views signoff signoff-command release ci ci-function ci-layout clean FORCE
 .DELETE_ON_ERROR:
 
 synth: $(BUILD)/synth/1_synth.odb
@@ -29,6 +29,7 @@ clock_eco: $(BUILD)/clock_eco/clock_eco.odb
 eco2: $(BUILD)/eco2/eco.odb
 hold: $(BUILD)/hold/hold.odb
 antenna: $(BUILD)/antenna/antenna.odb
+wire_eco: $(BUILD)/wire_eco/wire_eco.odb
 final: $(BUILD)/final/final.odb
 gds: $(BUILD)/final/final.gds
 
@@ -48,7 +49,8 @@ INPUTS_clock_eco = flow/clock_eco.tcl flow/eco_extract.tcl flow/eco_cells.tcl fl
 INPUTS_eco2 = $(ECO_SCRIPTS) $(BUILD)/clock_eco/clock_eco.odb
 INPUTS_hold = flow/hold.tcl flow/eco_extract.tcl flow/eco_cells.tcl flow/session.tcl flow/extract.tcl flow/supplies.tcl flow/corners.tcl flow/config.mk $(SDC) $(BUILD)/eco2/eco.odb
 INPUTS_antenna = flow/antenna.tcl flow/eco_cells.tcl flow/supplies.tcl $(BUILD)/hold/hold.odb
-INPUTS_final = flow/final.tcl flow/handoff.tcl flow/extract.tcl flow/corners.tcl flow/slack_log.tcl flow/config.mk $(SDC) $(BUILD)/antenna/antenna.odb
+INPUTS_wire_eco = flow/wire_eco.tcl flow/eco_extract.tcl flow/eco_cells.tcl flow/session.tcl flow/extract.tcl flow/supplies.tcl flow/corners.tcl flow/config.mk $(SDC) $(BUILD)/antenna/antenna.odb
+INPUTS_final = flow/final.tcl flow/handoff.tcl flow/extract.tcl flow/corners.tcl flow/slack_log.tcl flow/config.mk $(SDC) $(BUILD)/wire_eco/wire_eco.odb
 
 $(BUILD)/floorplan/inputs.sha: $(BUILD)/synth/1_synth.odb
 $(BUILD)/scan/inputs.sha: $(BUILD)/floorplan/floorplan.odb
@@ -62,7 +64,8 @@ $(BUILD)/clock_eco/inputs.sha: $(BUILD)/eco/eco.odb
 $(BUILD)/eco2/inputs.sha: $(BUILD)/clock_eco/clock_eco.odb
 $(BUILD)/hold/inputs.sha: $(BUILD)/eco2/eco.odb
 $(BUILD)/antenna/inputs.sha: $(BUILD)/hold/hold.odb
-$(BUILD)/final/inputs.sha: $(BUILD)/antenna/antenna.odb
+$(BUILD)/wire_eco/inputs.sha: $(BUILD)/antenna/antenna.odb
+$(BUILD)/final/inputs.sha: $(BUILD)/wire_eco/wire_eco.odb
 
 # A stamp is rewritten only when the hashes differ, so its date moves only then. Files inside the
 # checkout are named from it, so that a clone in another folder with its build folder beside it redoes
@@ -145,6 +148,16 @@ $(BUILD)/hold/hold.odb: $(BUILD)/hold/inputs.sha
 # antenna rounds on the hold stage's database until OpenROAD's check finds none, at most three
 $(BUILD)/antenna/antenna.odb: $(BUILD)/antenna/inputs.sha
 	$(RUN)
+
+# weak drivers of long wires on the paths that end within 0.1 ns of a setup miss get a buffer beside them,
+# on the antenna stage's database with its own extraction at the slow corner; only those nets are
+# routed again, and the antenna rounds repeat on them
+$(BUILD)/wire_eco/wire_eco.odb: private export ECO_INPUT = $(abspath $(BUILD))/antenna/antenna.odb
+$(BUILD)/wire_eco/wire_eco.odb: private export ECO_DIR = $(abspath $(BUILD))/wire_eco
+$(BUILD)/wire_eco/wire_eco.odb: private export CORNERS = slow
+$(BUILD)/wire_eco/wire_eco.odb: $(BUILD)/wire_eco/inputs.sha
+	set -e; $(OPENROAD) flow/eco_extract.tcl 2>&1 | tee $(@D)/eco_extract.log; \
+	$(OPENROAD) flow/wire_eco.tcl 2>&1 | tee $(@D)/wire_eco.log
 
 $(BUILD)/final/final.odb: $(BUILD)/final/inputs.sha
 	$(RUN)

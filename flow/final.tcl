@@ -1,6 +1,6 @@
 source flow/corners.tcl
 source flow/handoff.tcl
-read_db $::env(BUILD)/antenna/antenna.odb
+read_db $::env(BUILD)/wire_eco/wire_eco.odb
 set final $::env(BUILD)/final
 
 write_handoff $final/final
