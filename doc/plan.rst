@@ -631,10 +631,18 @@ routed again. Taking a cell out saves less than its own delay, since the cell be
 larger input. On the layout of the port repairs the final database's clock report reads the latest
 sink at 3.108 ns, over the limit, and the skew at 0.499 ns (run own-20): the free-running branch's
 direct net of 4.9 mm is slower than its estimate by 0.36 ns, which only the tree's own stage can
-mend. The second round repairs the first
-round's new cells on the wires that it routed, and setup and hold on the changed clock arrivals. An antenna stage then repeats the antenna round until
-OpenROAD's check finds no violation, at most three times, and the final views and both corners'
-extractions come from its database.
+mend. The second round repairs the first round's new cells on the wires that it routed, and setup
+and hold on the changed clock arrivals. A hold stage repairs func at the fast corner alone, and an
+antenna stage then repeats the antenna round until OpenROAD's check finds no violation, at most three
+times.
+
+Placement can spread one cone of logic between two places, so that a weak and-or cell drives
+several hundred micrometres of wire; the ECO rounds' rebuffering fails on some such drivers
+(RSZ-0075). A last stage, the wire ECO, therefore walks every path that ends within 0.1 ns of a setup
+miss on the antenna stage's database, extracted at the slow corner, and puts a sg13g2_buf_8 beside
+each driver of strength 1 or 2 whose next pin on the path lies over 250 um away, so that the driver
+sees one short wire. Only those nets are routed again, and the antenna rounds repeat on them. The
+final views and both corners' extractions come from its database.
 
 Power
 =====

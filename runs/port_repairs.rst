@@ -275,3 +275,71 @@ equivalence, IR drop and antennas among them, and hold reads +0.050 ns at fast. 
 (own-20) pass but for the clock report, whose clk_core latest sink reads 3.108 ns against 3.0 ns
 with the skew at 0.499 ns. The setup miss has since been listed in signoff/pending, so a later run
 of the same layout reads it as open.
+
+Final-21: the wire ECO
+======================
+
+Final-20's worst path was read stage by stage on its final database with the final stage's slow
+extraction (``tap_select[2]`` to ``queue[8]``). The logic of the correction queue sits in two places,
+about x = 1,720 um and x = 2,230 um, and the path crosses between them three times through weak
+cells:
+
+.. code-block:: text
+
+   driver                      cell             wire to the path's next pin   net    delay
+   _5365_  (x 1,803 um)        sg13g2_a22oi_1   444 um                        0.11 pF  1.170 ns
+   _5493_  (x 2,206 um)        sg13g2_nor3_2    489 um                        0.12 pF  1.125 ns
+   _5784_  (x 1,720 um)        sg13g2_nand2_2   534 um                        0.18 pF  0.713 ns
+
+These are the drivers that the second ECO round could not buffer (RSZ-0075). The wire ECO stage
+(flow/wire_eco.tcl, commit e99d790) walks every path within 0.1 ns of a setup miss on the antenna
+stage's database, extracted at the slow corner, and puts a sg13g2_buf_8 beside each driver of
+strength 1 or 2 whose next pin on the path is over 250 um away. On final-20's databases it found 37
+such endpoints and these three nets, and nothing else.
+
+Run final-21 is final-20's databases through the antenna stage, then the wire ECO, final and GDS, on
+the flow of commit e99d790 at 8 threads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Time
+     - Setup, slow
+     - Hold, fast
+     - Other
+   * - wire ECO
+     - 204 s of extraction, 1,994 s of buffering and routing
+     - -0.077 ns before
+     -
+     - 3 buffers, 6 nets routed again, 0 violations; no antenna violation, so no antenna round
+   * - final
+     - 392 s, and the GDS
+     - +0.185 ns (the final stage's extraction), now on a transform engine path
+       (``g_lane[0].u_kernel7/y_re[1]`` to ``format_re[11]``)
+     - +0.050 ns, unchanged
+     - 61% of the core in cells and macros
+
+The detailed router's first passes take most of the stage's time, though only six nets changed.
+
+The wire ECO touches no clock net, so the clock report of final-21 (own-21) reads what final-20's
+did: clk_core's latest sink at 3.108 ns against 3.0 ns, skew 0.499 ns. The late sinks were counted
+on final-20's database with its slow extraction: 1,612 of the 17,868 clk_core sinks arrive after
+3.0 ns (279 after 3.05 ns, 38 after 3.1 ns), all below the root gate g_core_gate[0]. 986 of them,
+the latest among them, lie below two of the eight leaf-group buffers of its free-running branch's
+direct net (948 and 38), and the other 626 below eight second-level buffers of the same gate's gated
+branch (``clock_gate_8_gated``), in the transform engine's kernels. The two leaf-group buffers stand
+at the far east end of the direct net:
+
+.. code-block:: text
+
+   leaf-group buffer input       arrival   slew     sinks below   their arrivals
+   x 2,228 um, y 1,055 um        1.918     0.976    1,367         2.920 to 3.108 ns
+   x 2,400 um, y 1,610 um        1.881     0.917    1,085         2.912 to 3.030 ns
+   the other two eastern ones    1.84-1.88 0.86-0.91              at most 2.992 ns
+   the four western ones         1.59-1.69 0.46-0.61              at most 2.998 ns
+
+The direct driver (a sg13g2_buf_16 beside the gate) puts out its edge at 1.412 ns, and the net,
+0.88 pF in all (0.75 pF of wire), reaches the far buffers half a nanosecond later with a slew near
+1 ns, which also makes those sg13g2_buf_16 take 0.455 ns where the western ones take about 0.35 ns.
+The gate itself, a sg13g2_slgcp_1, drives the direct buffer's input in 0.298 ns.
