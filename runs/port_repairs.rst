@@ -343,3 +343,14 @@ The direct driver (a sg13g2_buf_16 beside the gate) puts out its edge at 1.412 n
 0.88 pF in all (0.75 pF of wire), reaches the far buffers half a nanosecond later with a slew near
 1 ns, which also makes those sg13g2_buf_16 take 0.455 ns where the western ones take about 0.35 ns.
 The gate itself, a sg13g2_slgcp_1, drives the direct buffer's input in 0.298 ns.
+
+The sign-off of final-21 (signoff-21, 5,272 s at 10 jobs) reads SIGNOFF OPEN: 28 checks pass, DRC,
+LVS, routing, the gate-level runs (24 of 24), equivalence, IR drop, antennas and slack among them,
+with setup at +0.185 ns at slow and hold at +0.050 ns at fast, and the whole-design mutant draw stays
+open on its pending row with the same five survivors. A first attempt of the same run was stopped by
+the kernel's out-of-memory killer after 4,362 s, while two clock experiments routed beside it, and
+was run again from the start with nothing else of that size beside it. The own checks (own-21) pass
+but for the clock report above. The views (views-21) read back in the harness with every port budget
+met, the fast hold script (fast-hold-21) reads +0.037 ns at the sign-off's scale on a removal check
+from the frame reset, and the power account (power-table-21) gives 92.70, 112.38 and 139.80 mW at
+slow, typical and fast with idle at 5.79% to 5.90% of the workload's cell power.

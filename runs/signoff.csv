@@ -4,16 +4,16 @@ tetbury_ce,bench_idle_end_ns,203212
 tetbury_ce,bench_idle_start_ns,1059
 tetbury_ce,bench_load_end_ns,2.73676e+06
 tetbury_ce,bench_load_start_ns,590365
-tetbury_ce,cell_area_um2,2.62188e+06
+tetbury_ce,cell_area_um2,2.62195e+06
 tetbury_ce,core_area_um2,8.11121e+06
 tetbury_ce,die_area_um2,8.36293e+06
 tetbury_ce,excepted_endpoints,104
 tetbury_ce,exceptions,13
-tetbury_ce,hold_slack_ns,0.050282
+tetbury_ce,hold_slack_ns,0.04981
 tetbury_ce,max_delays_ns,10
 tetbury_ce,period_ns,10
 tetbury_ce,power_mw,102.061
-tetbury_ce,setup_slack_ns,-0.077422
+tetbury_ce,setup_slack_ns,0.184567
 tetbury_ce,synth_cells,134590
 tetbury_ce,timed_endpoints,132173
 tetbury_ce,wire_length_um,1.08682e+07

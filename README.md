@@ -9,7 +9,7 @@ hold two received frames, the transform workspace, the channel response, the dec
 impulse responses. The block is built flat: ORFS synthesis, then the project's own OpenROAD stages
 through scan stitching, clock trees, routing, ECOs and GDS.
 
-![Routed layout of run final-20, the RTL with the port repairs: the ten SRAM macros around the logic](runs/layout.png)
+![Routed layout of run final-21, the RTL with the port repairs: the ten SRAM macros around the logic](runs/layout.png)
 
 This commit's RTL holds three repairs at the ports and ECO 1's counter rule, which release 1.1 added
 by a patch (runs/port_repairs.rst):
@@ -21,42 +21,44 @@ by a patch (runs/port_repairs.rst):
 * The demapper port's outputs change only after clk_half edges, across a realignment too.
 
 The repairs need a new layout, since the convolver's extra lanes can't be added by an ECO. That
-layout (run final-20, RTL of commit 7f31732) is built from synthesis to GDS by this commit's flow,
-and misses clk_core's insertion delay limit: the latest sink arrives at 3.108 ns against 3.0 ns at
-slow, with the skew at 0.499 ns against 0.5 ns (run own-20, runs/port_repairs.rst). Its
-sign-off is in the table below. Release 1.1 (commit c9e4ae5) is the last layout whose own checks all
-passed, and it has the three faults that this RTL repairs. **The block is not signed off.**
+layout (run final-21, RTL of commit 7f31732) is built from synthesis to GDS by this commit's flow.
+Its sign-off (run signoff-21) reads SIGNOFF OPEN, with every check passing but the whole-design
+mutant draw, and its clock misses clk_core's insertion delay target: the latest sink arrives at
+3.108 ns against 3.0 ns at slow, with the skew at 0.499 ns against 0.5 ns (run own-21,
+runs/port_repairs.rst). Release 1.1 (commit c9e4ae5) is the last layout
+whose own checks all passed, and it has the three faults that this RTL repairs. **The block is not
+signed off.**
 
 ## Targets and results
 
 The function figures are this commit's RTL and bench (run fn-1 at commit 7f31732, whose RTL and
-bench this commit keeps, and the sign-off run signoff-20). The layout figures are final-20's, the
-layout of that RTL built by the flow of commit 85bb0b7, which this commit keeps, from the sign-off
-run signoff-20 and the own checks own-20. runs/release.rst and runs/release_1_1.rst hold the two releases'
+bench this commit keeps, and the sign-off run signoff-21). The layout figures are final-21's, the
+layout of that RTL built by the flow of commit e99d790, which this commit keeps, from the sign-off
+run signoff-21 and the own checks own-21. runs/release.rst and runs/release_1_1.rst hold the two releases'
 histories.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
 | Frame with one refinement, sample 254 of the next header to the last soft symbol | at most 52,000 core cycles | 47,980 in the workload run, 48,184 at worst over the runs (responses back to back in each header mode) | fn-1 |
-| Bit-exact output against the reference model | every soft symbol and channel state | 16 of 16 bench items pass | signoff-20 |
-| Coverage of the RTL | 90% of lines and branches | 95.47% of lines, 90.34% of branches; passes again | fn-1, signoff-20 |
-| Mutants caught | 85% of 30, 70% of 20 | 25 of 30 (83%), open; control logic 15 of 20, passes | fn-1, signoff-20 |
-| Power and unit rules, monitor bench | every run passes, each survivor fails it | passes on this RTL, and fails on each of the five survivors applied to it | ci-24, rules-3 |
-| Control outputs after reset, four-state RTL simulation | no X or Z | dmp_valid, dmp_first and reg_ack known | own-20 |
-| Utilization at the floorplan, aspect ratio | 52%, 1.4:1 | 52.28%, 1.399 | own-20 |
-| Gate-level simulation, zero delay | every run on both netlists | 24 of 24 | signoff-20 |
-| Setup, extracted | 0 ns or more | **-0.077 ns** in func at slow, 9 of 38,379 endpoints (0.387 ns in all), spill convolver's correction queue | signoff-20 |
-| Hold, extracted | 0 ns or more | +0.050 ns | signoff-20 |
-| Slew, capacitance, fanout, corners, constraints | as the sign-off's bars | every item passes | signoff-20 |
-| Insertion delay, clk_core; clk_half and clk_qtr | at most 3.0 ns; 3.6 ns | **3.108 ns**; 2.756 and 2.716 ns | own-20 |
-| Skew within clk_core; clk_half and clk_qtr | at most 0.5 ns | 0.499 ns; 0.070 and 0.237 ns | own-20 |
-| Skew at the crossing register pairs | at most 0.6 ns | 0.294 ns | own-20 |
-| Antennas, power grid, parasitics, crossings | none over | every item passes | signoff-20 |
-| DRC, LVS and routing | none | pass (the kit's extra rules and density not run; the SRAMs are black boxes) | signoff-20 |
-| Scan chains | eight, none ending on a synchronizer's first stage | eight (six of 2,976 or 2,977 flops, one of 564 with a lockup latch, one of 50), shifted in simulation; the crossings check passes | own-20, signoff-20 |
-| Outline | at most 8,370,000 um2 | 3,408.96 x 2,453.22 um (8,362,929 um2), frozen since release 1.0; the size check passes | signoff-20 |
-| Idle power, standard cells | at most 15% of the workload's | 5.79% at slow | own-20 |
-| Hand-off views read back | every view; each SPEF within 0.5% of 1.12, 1.0 and 0.88 of the nominal | passes | own-20 |
+| Bit-exact output against the reference model | every soft symbol and channel state | 16 of 16 bench items pass | signoff-21 |
+| Coverage of the RTL | 90% of lines and branches | 95.47% of lines, 90.34% of branches; passes again | fn-1, signoff-21 |
+| Mutants caught | 85% of 30, 70% of 20 | 25 of 30 (83%), open; control logic 15 of 20, passes | fn-1, signoff-21 |
+| Power and unit rules, monitor bench | every run passes, each survivor fails it | passes on this RTL, and fails on each of the five survivors applied to it | ci-25, rules-3 |
+| Control outputs after reset, four-state RTL simulation | no X or Z | dmp_valid, dmp_first and reg_ack known | own-21 |
+| Utilization at the floorplan, aspect ratio | 52%, 1.4:1 | 52.28%, 1.399 | own-21 |
+| Gate-level simulation, zero delay | every run on both netlists | 24 of 24 | signoff-21 |
+| Setup, extracted | 0 ns or more | +0.185 ns in func at slow | signoff-21 |
+| Hold, extracted | 0 ns or more | +0.050 ns | signoff-21 |
+| Slew, capacitance, fanout, corners, constraints | as the sign-off's bars | every item passes | signoff-21 |
+| Insertion delay, clk_core; clk_half and clk_qtr | at most 3.0 ns; 3.6 ns | **3.108 ns**; 2.756 and 2.716 ns | own-21 |
+| Skew within clk_core; clk_half and clk_qtr | at most 0.5 ns | 0.499 ns; 0.070 and 0.237 ns | own-21 |
+| Skew at the crossing register pairs | at most 0.6 ns | 0.294 ns | own-21 |
+| Antennas, power grid, parasitics, crossings | none over | every item passes | signoff-21 |
+| DRC, LVS and routing | none | pass (the kit's extra rules and density not run; the SRAMs are black boxes) | signoff-21 |
+| Scan chains | eight, none ending on a synchronizer's first stage | eight (six of 2,976 or 2,977 flops, one of 564 with a lockup latch, one of 50), shifted in simulation; the crossings check passes | own-21, signoff-21 |
+| Outline | at most 8,370,000 um2 | 3,408.96 x 2,453.22 um (8,362,929 um2), frozen since release 1.0; the size check passes | signoff-21 |
+| Idle power, standard cells | at most 15% of the workload's | 5.79% at slow | own-21 |
+| Hand-off views read back | every view; each SPEF within 0.5% of 1.12, 1.0 and 0.88 of the nominal | passes | own-21 |
 
 Release 1.1's sign-off (eco1-2, commit c9e4ae5) passed every check but the mutant draw, and its own
 checks all passed; it has the three faults that this RTL repairs.
@@ -66,33 +68,29 @@ checks all passed; it has the three faults that this RTL repairs.
 Closed: the specification, interface, integration notes and review record; the bit-exact model; the
 RTL with the port repairs and its testbench at 90% coverage; the constraints of both modes; the flow
 from synthesis to GDS with scan, a hand-built clock tree, two ECO rounds with a clock ECO between
-them and the hold and antenna stages; releases 1.0 and 1.1 with ECO 1; the monitor bench of the
-power and unit rules; the power account at three corners (release 1.1); the hand-off views and their
-read-back in a chip-level harness.
+them, and the hold, antenna and wire ECO stages; releases 1.0 and 1.1 with ECO 1; the layout of the
+port repairs (final-21) with every sign-off check but the mutant draw passing (signoff-21); the
+monitor bench of the power and unit rules; the power account at three corners (power-table-21); the
+hand-off views and their read-back in a chip-level harness (views-21, own-21).
 
 Open:
 
-* clk_core's insertion delay on the layout of the port repairs (final-20): 3.108 ns against 3.0 ns
-  in the final database's clock report (own-20), with the skew at 0.499 ns, 1 ps inside its limit.
-  The free-running branch's direct net of 4.9 mm reads 0.54 ns of wire delay extracted against
-  0.18 ns estimated, and the clock ECO can't take out enough of the balancing cells that the estimate
-  placed below it without breaking the skew (clock_eco-2). Two other ECO remedies made it no better
-  (runs/port_repairs.rst). The mend belongs in the clock tree stage, a tap for that branch's eastern
-  half or an estimate that the extraction confirms, and needs a run from that stage.
-* Setup on final-20: -0.077 ns in func at slow, 9 endpoints in the spill convolver's correction
-  queue (signoff-20). The path's capture clock arrives 0.26 ns before its launch clock, and the second
-  ECO round repaired it to +0.206 ns on its estimate but could not buffer its weak drivers. An ECO
-  round on final-20's routed database has not been run.
-* The sign-off of final-20 (signoff-20) reads SIGNOFF FAIL on the setup miss above, with the mutant
-  draw open on its pending row; its other 27 checks pass. The setup miss is now listed in
-  signoff/pending with its figure, so a later run of this layout reads it as open.
-* The whole-design mutant draw, 25 of 30 on this RTL (fn-1), with the same five survivors as
-  releases 1.0 and 1.1. No survivor changes a port. Survivor 11 is a plain miss, since the
-  sign-off's set-aside analysis decided that it changes the workspace's write data in read cycles.
-  6, 17, 30 and 31 are 'tool:' items, whose proofs stopped undecided again in fn-1. The monitor
-  bench (`make rules`) fails on each of the five (runs/mutants.rst). The row is in signoff/pending.
-* The integration notes' power figures, fast hold table and views read-back are release 1.1's:
-  `make power-table` and `make fast-hold` were not run on final-20.
+* clk_core's insertion delay on the layout of the port repairs (final-21): 3.108 ns against the 3.0 ns
+  target in the final database's clock report (own-21), with the skew at 0.499 ns, 1 ps inside its
+  limit. 1,612 of the 17,868 clk_core sinks arrive after 3.0 ns, all below the transform engine's root
+  gate. The latest 986 lie behind the free-running branch's direct net, 0.88 pF over 4.9 mm, which
+  reaches its far-east leaf-group buffers with a slew near 1 ns; the other 626 are in the same gate's
+  gated branch. The clock ECO can't take out enough of the balancing cells below them without breaking
+  the skew, and a wider route and a copied driver made it no better (runs/port_repairs.rst). The mend
+  belongs in the clock tree stage, a tap or driver for each half of that branch or an estimate of its
+  long nets that the extraction confirms, and needs a run from that stage (about six hours to GDS at
+  8 threads, then the sign-off).
+* The whole-design mutant draw, 25 of 30 on this RTL (fn-1, signoff-21), with the same five survivors
+  as releases 1.0 and 1.1, and the sign-off's only open check (SIGNOFF OPEN). No survivor changes a
+  port. Survivor 11 is a plain miss, since the sign-off's set-aside analysis decided that it changes
+  the workspace's write data in read cycles. 6, 17, 30 and 31 are 'tool:' items, whose proofs stopped
+  undecided again in signoff-21. The monitor bench (`make rules`) fails on each of the five
+  (runs/mutants.rst). The row is in signoff/pending.
 
 Weak points, none of them a failed check:
 
@@ -102,11 +100,17 @@ Weak points, none of them a failed check:
 * The clk_half and clk_qtr registers other than the demapper port are still cleared one clk_core
   cycle after the realigning `div_sync` edge. Their destinations were read one by one, and none of
   them leaves the block (runs/port_repairs.rst).
-* The two ECO rounds time the fast corner at 0.786 of the nominal capacitance. On release 1.1 that
-  read the worst fast hold slack at +0.053 ns where the sign-off's scale reads +0.043 ns
-  (fasthold-1).
+* The wire ECO buffers only drivers of strength 1 or 2 whose next pin on a path within 0.1 ns of a
+  setup miss is over 250 um away. It routes the changed nets with the detailed router's full first
+  passes, about half an hour even for six nets.
+* The two ECO rounds time the fast corner at 0.786 of the nominal capacitance. On final-21 that reads
+  the worst fast hold slack in func, a removal check from the frame reset, at +0.044 ns, where the
+  same script at the sign-off's scale of 0.88 reads +0.037 ns (fast-hold-21). The sign-off's own hold
+  figure is +0.050 ns.
 * Placement does not repeat itself to the byte: two runs on the same inputs mirrored 70,168 and
   70,167 instances, so a build from an empty folder differs in detail from a released layout.
+* Every stage's stamp holds the thread count, so a make target run with another THREADS redoes the
+  layout from synthesis.
 * The SRAMs' power rests on scalar access energies, so its figures are estimates.
 * The hold stage repairs func alone. Shift hold passes but is repaired only in the ECO rounds.
 
