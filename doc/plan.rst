@@ -626,11 +626,11 @@ extracted at the slow corner, the latest sink therefore loses a balancing cell o
 nearest the sink first, and so on until no sink arrives after 2.95 ns (the 3.0 ns limit less 50 ps
 for the later rounds). A cell is taken out only if no sink below it then arrives before 2.55 ns, so
 that the skew within clk_core would stay 0.1 ns inside its 0.5 ns limit if each cell saved its own
-delay. Only the changed clock nets are
-routed again. Taking a cell out saves less than its own delay, since the cell before it then drives a
-larger input. On the layout of the port repairs the final database's clock report reads the latest
-sink at 3.108 ns, over the limit, and the skew at 0.499 ns (run own-20): the free-running branch's
-direct net of 4.9 mm is slower than its estimate by 0.36 ns, which only the tree's own stage can
+delay. Only the changed clock nets are routed again. Taking a cell out saves less than its own
+delay, since the cell before it then drives a larger input. On the layout of the port repairs the
+final database's clock report reads the latest sink at 3.108 ns, over the limit, and the skew at
+0.499 ns (run own-21): the free-running branch's direct net of 4.9 mm is slower than its estimate by
+0.36 ns and reaches its far-east loads with a slew near 1 ns, which only the tree's own stage can
 mend. The second round repairs the first round's new cells on the wires that it routed, and setup
 and hold on the changed clock arrivals. A hold stage repairs func at the fast corner alone, and an
 antenna stage then repeats the antenna round until OpenROAD's check finds no violation, at most three

@@ -354,3 +354,12 @@ but for the clock report above. The views (views-21) read back in the harness wi
 met, the fast hold script (fast-hold-21) reads +0.037 ns at the sign-off's scale on a removal check
 from the frame reset, and the power account (power-table-21) gives 92.70, 112.38 and 139.80 mW at
 slow, typical and fast with idle at 5.79% to 5.90% of the workload's cell power.
+
+One more remedy was tried on final-21's database after the sign-off (clock-split-2, not kept): a
+sg13g2_buf_16 at the centre of the direct net's four eastern loads takes them over, so that the
+direct driver sees one input at the east end of its net in their place. Routed and extracted, it
+brings clk_core's latest sink to 3.037 ns, now in the gated branch at a kernel 20 register, and the
+skew to 0.428 ns. The direct branch's far sinks therefore gain at least 0.07 ns, and the gated
+branch's 626 late sinks are left at up to 3.037 ns. The change moves the arrivals of over a quarter of the
+sinks, so it would need the setup and hold repairs again, and the gated branch would still be late.
+It belongs in the clock tree stage with the rest of the mend.
