@@ -82,10 +82,9 @@ Open:
   reaches its far-east leaf-group buffers with a slew near 1 ns; the other 626 are in the same gate's
   gated branch. The clock ECO can't take out enough of the balancing cells below them without breaking
   the skew, and a wider route and a copied driver made it no better. A repeater for the direct net's
-eastern half brought the latest sink to 3.037 ns on final-21's database and left the gated branch
-late; it was not kept, since it moves a quarter of the arrivals after the repairs
-(runs/port_repairs.rst). The mend
-  belongs in the clock tree stage, a tap or driver for each half of that branch or an estimate of its
+  eastern half brought the latest sink to 3.037 ns on final-21's database and left the gated branch
+  late; it was not kept, since it moves a quarter of the arrivals after the repairs
+  (runs/port_repairs.rst). The mend belongs in the clock tree stage, a tap or driver for each half of that branch or an estimate of its
   long nets that the extraction confirms, and needs a run from that stage (about six hours to GDS at
   8 threads, then the sign-off).
 * The whole-design mutant draw, 25 of 30 on this RTL (fn-1, signoff-21), with the same five survivors
