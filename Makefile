@@ -48,8 +48,8 @@ INPUTS_eco = $(ECO_SCRIPTS) $(BUILD)/route/route.odb
 INPUTS_clock_eco = flow/clock_eco.tcl flow/eco_extract.tcl flow/eco_cells.tcl flow/session.tcl flow/extract.tcl flow/supplies.tcl flow/corners.tcl flow/config.mk $(SDC) $(BUILD)/eco/eco.odb
 INPUTS_eco2 = $(ECO_SCRIPTS) $(BUILD)/clock_eco/clock_eco.odb
 INPUTS_hold = flow/hold.tcl flow/eco_extract.tcl flow/eco_cells.tcl flow/session.tcl flow/extract.tcl flow/supplies.tcl flow/corners.tcl flow/config.mk $(SDC) $(BUILD)/eco2/eco.odb
-INPUTS_antenna = flow/antenna.tcl flow/eco_cells.tcl flow/supplies.tcl $(BUILD)/hold/hold.odb
-INPUTS_wire_eco = flow/wire_eco.tcl flow/eco_extract.tcl flow/eco_cells.tcl flow/session.tcl flow/extract.tcl flow/supplies.tcl flow/corners.tcl flow/config.mk $(SDC) $(BUILD)/antenna/antenna.odb
+INPUTS_antenna = flow/antenna.tcl flow/antenna_rounds.tcl flow/eco_cells.tcl flow/supplies.tcl $(BUILD)/hold/hold.odb
+INPUTS_wire_eco = flow/wire_eco.tcl flow/antenna_rounds.tcl flow/eco_extract.tcl flow/eco_cells.tcl flow/session.tcl flow/extract.tcl flow/supplies.tcl flow/corners.tcl flow/config.mk $(SDC) $(BUILD)/antenna/antenna.odb
 INPUTS_final = flow/final.tcl flow/handoff.tcl flow/extract.tcl flow/corners.tcl flow/slack_log.tcl flow/config.mk $(SDC) $(BUILD)/wire_eco/wire_eco.odb
 
 $(BUILD)/floorplan/inputs.sha: $(BUILD)/synth/1_synth.odb
@@ -114,19 +114,33 @@ ECO_ROUND = $(OPENROAD) flow/eco_extract.tcl 2>&1 | tee $(@D)/eco_extract.log; \
 	$(OPENROAD) flow/eco_shift.tcl 2>&1 | tee $(@D)/eco_shift.log; \
 	$(OPENROAD) flow/eco.tcl 2>&1 | tee $(@D)/eco.log
 
+# a stage on a routed database: its input extracted in a session of its own, then the stage's script,
+# each with a log in the stage's folder
+ECO_STAGE = $(OPENROAD) flow/eco_extract.tcl 2>&1 | tee $(@D)/eco_extract.log; \
+	$(OPENROAD) flow/$(1).tcl 2>&1 | tee $(@D)/$(1).log
+
 $(BUILD)/eco/eco.odb: private export ECO_INPUT = $(abspath $(BUILD))/route/route.odb
 $(BUILD)/eco/eco.odb: private export ECO_DIR = $(abspath $(BUILD))/eco
 $(BUILD)/eco/eco.odb: $(BUILD)/eco/inputs.sha
 	set -e; $(ECO_ROUND)
 
-# clk_core's insertion delay on the first round's database, at the slow corner alone: balancing cells
-# taken out of the branches later than the target, before the second round repairs on the result
-$(BUILD)/clock_eco/clock_eco.odb: private export ECO_INPUT = $(abspath $(BUILD))/eco/eco.odb
-$(BUILD)/clock_eco/clock_eco.odb: private export ECO_DIR = $(abspath $(BUILD))/clock_eco
+# clk_core's insertion delay on the first round's database, at the slow corner alone, before the second
+# round repairs on the result: long clock nets get a driver for each load, and balancing cells are taken
+# out of the branches later than the target. At most three passes, each on its input's own extraction
+# in a folder of its own; a pass that changes nothing ends the stage.
+CLOCK_ECO_PASSES = 1 2 3
 $(BUILD)/clock_eco/clock_eco.odb: private export CORNERS = slow
 $(BUILD)/clock_eco/clock_eco.odb: $(BUILD)/clock_eco/inputs.sha
-	set -e; $(OPENROAD) flow/eco_extract.tcl 2>&1 | tee $(@D)/eco_extract.log; \
-	$(OPENROAD) flow/clock_eco.tcl 2>&1 | tee $(@D)/clock_eco_run.log
+	set -e; input=$(abspath $(BUILD))/eco/eco.odb; \
+	for pass in $(CLOCK_ECO_PASSES); do \
+		dir=$(abspath $(@D))/pass$$pass; rm -rf $$dir; mkdir -p $$dir; \
+		export ECO_INPUT=$$input ECO_DIR=$$dir CLOCK_ECO_PASS=$$pass; \
+		$(OPENROAD) flow/eco_extract.tcl 2>&1 | tee $$dir/eco_extract.log; \
+		$(OPENROAD) flow/clock_eco.tcl 2>&1 | tee $$dir/clock_eco_run.log; \
+		input=$$dir/clock_eco.odb; \
+		if [ "$$(cat $$dir/changes)" = 0 ]; then break; fi; \
+	done; \
+	cp $$input $@
 
 $(BUILD)/eco2/eco.odb: private export ECO_INPUT = $(abspath $(BUILD))/clock_eco/clock_eco.odb
 $(BUILD)/eco2/eco.odb: private export ECO_DIR = $(abspath $(BUILD))/eco2
@@ -142,8 +156,7 @@ $(BUILD)/hold/hold.odb: private export ECO_INPUT = $(abspath $(BUILD))/eco2/eco.
 $(BUILD)/hold/hold.odb: private export ECO_DIR = $(abspath $(BUILD))/hold
 $(BUILD)/hold/hold.odb: private export CORNERS = fast
 $(BUILD)/hold/hold.odb: $(BUILD)/hold/inputs.sha
-	set -e; $(OPENROAD) flow/eco_extract.tcl 2>&1 | tee $(@D)/eco_extract.log; \
-	$(OPENROAD) flow/hold.tcl 2>&1 | tee $(@D)/hold.log
+	set -e; $(call ECO_STAGE,hold)
 
 # antenna rounds on the hold stage's database until OpenROAD's check finds none, at most three
 $(BUILD)/antenna/antenna.odb: $(BUILD)/antenna/inputs.sha
@@ -156,8 +169,7 @@ $(BUILD)/wire_eco/wire_eco.odb: private export ECO_INPUT = $(abspath $(BUILD))/a
 $(BUILD)/wire_eco/wire_eco.odb: private export ECO_DIR = $(abspath $(BUILD))/wire_eco
 $(BUILD)/wire_eco/wire_eco.odb: private export CORNERS = slow
 $(BUILD)/wire_eco/wire_eco.odb: $(BUILD)/wire_eco/inputs.sha
-	set -e; $(OPENROAD) flow/eco_extract.tcl 2>&1 | tee $(@D)/eco_extract.log; \
-	$(OPENROAD) flow/wire_eco.tcl 2>&1 | tee $(@D)/wire_eco.log
+	set -e; $(call ECO_STAGE,wire_eco)
 
 $(BUILD)/final/final.odb: $(BUILD)/final/inputs.sha
 	$(RUN)

@@ -1,4 +1,5 @@
 source flow/eco_cells.tcl
+source flow/antenna_rounds.tcl
 read_db $::env(BUILD)/hold/hold.odb
 set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
 set dir $::env(BUILD)/antenna
@@ -8,17 +9,8 @@ set dir $::env(BUILD)/antenna
 # commit d090bc2 left one Metal3 net in the memory steering at 648 against 200). Here the rounds repeat,
 # with the same margin, until OpenROAD's check finds none, at most three times; only the repaired nets'
 # wires change.
-set rounds 0
 set diodes [diode_count]
-set found [check_antennas]
-puts "antenna stage: $found nets over the ratio on the ECO's database"
-while {$found > 0 && $rounds < 3} {
-    antenna_repair
-    detailed_route -output_drc $dir/drc.rpt -verbose 1
-    incr rounds
-    set found [check_antennas]
-    puts "antenna stage: round $rounds, $found nets over the ratio"
-}
+lassign [antenna_rounds $dir] rounds found
 routed_checks "antenna stage" $dir/antenna.rpt
 
 write_db $dir/antenna.odb

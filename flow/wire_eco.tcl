@@ -1,11 +1,12 @@
 source flow/eco_cells.tcl
+source flow/antenna_rounds.tcl
 eco_session $::env(ECO_INPUT) func
 set dir $::env(ECO_DIR)
 
 # Setup repair of long wires behind weak drivers, on the antenna stage's routed database with its own
 # extraction at the slow corner. Placement can leave a cone of logic spread between two places: on
 # final-20, the spill convolver's correction queue missed by 0.077 ns on a path whose a22oi_1,
-# nor3_2 and nand2_2 each drove 430 to 530 um of wire (1.17, 1.13 and 0.71 ns), and the ECO rounds
+# nor3_2 and nand2_2 each drove 444 to 534 um of wire (1.17, 1.13 and 0.71 ns), and the ECO rounds
 # could not buffer them (RSZ-0075). Here every path that ends less than the margin from a miss is
 # walked, and each net on it whose driver has a strength of 1 or 2 and whose next pin on the path lies
 # more than the distance away gets a sg13g2_buf_8 beside the driver, which then drives one short wire.
@@ -52,40 +53,37 @@ foreach path_end $ends {
     }
 }
 puts "wire ECO: [llength $ends] endpoints within $margin ns of a miss, [dict size $nets] long nets behind weak drivers"
-if {[dict size $nets] == 0} {
-    puts "wire ECO: nothing to buffer"
-}
-
-eco_step "buffers"
-remove_fillers
-global_route -start_incremental
-set held [hold_cells]
-set index 0
-dict for {net info} $nets {
-    lassign $info driver master length x y
-    puts [format "wire ECO: %s (%s) drives %s over %.0f um to the path's next pin" $driver $master $net $length]
-    insert_buffer -net [get_nets $net] -buffer_cell $buffer_cell \
-        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-        -buffer_name wire_eco_buf_$index -net_name wire_eco_net_$index
-    incr index
-}
-set changed [place_changed_cells $held]
-unroute $changed
-global_route -end_incremental -congestion_report_file $dir/congestion.rpt
-refill
-eco_step "detailed route"
-detailed_route -output_drc $dir/drc.rpt -verbose 1
-
-# the antenna stage's rounds again, for the rerouted nets
-eco_step "antenna rounds"
-set rounds 0
 set diodes [diode_count]
-set found [check_antennas]
-while {$found > 0 && $rounds < 3} {
-    antenna_repair
-    detailed_route -output_drc $dir/drc.rpt -verbose 1
-    incr rounds
+if {[dict size $nets] == 0} {
+    # nothing changes, and the antenna stage's result stands
+    puts "wire ECO: nothing to buffer"
+    set changed {}
+    set rounds 0
     set found [check_antennas]
+} else {
+    eco_step "buffers"
+    remove_fillers
+    global_route -start_incremental
+    set held [hold_cells]
+    set index 0
+    dict for {net info} $nets {
+        lassign $info driver master length x y
+        puts [format "wire ECO: %s (%s) drives %s over %.0f um to the path's next pin" $driver $master $net $length]
+        insert_buffer -net [get_nets $net] -buffer_cell $buffer_cell \
+            -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+            -buffer_name wire_eco_buf_$index -net_name wire_eco_net_$index
+        incr index
+    }
+    set changed [place_changed_cells $held]
+    unroute $changed
+    global_route -end_incremental -congestion_report_file $dir/congestion.rpt
+    refill
+    eco_step "detailed route"
+    detailed_route -output_drc $dir/drc.rpt -verbose 1
+
+    # the antenna stage's rounds again, for the rerouted nets
+    eco_step "antenna rounds"
+    lassign [antenna_rounds $dir] rounds found
 }
 puts "wire ECO: $rounds antenna rounds, $found nets over the ratio"
 eco_step "checks"
