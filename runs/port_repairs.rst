@@ -351,8 +351,9 @@ open on its pending row with the same five survivors. A first attempt of the sam
 the kernel's out-of-memory killer after 4,362 s, while two clock experiments routed beside it, and
 was run again from the start with nothing else of that size beside it. The own checks (own-21) pass
 but for the clock report above. The views (views-21) read back in the harness with every port budget
-met, the fast hold script (fast-hold-21) reads +0.037 ns at the sign-off's scale on a removal check
-from the frame reset, and the power account (power-table-21) gives 92.70, 112.38 and 139.80 mW at
+met, the fast hold script (fast-hold-21) reads +0.037 ns at the sign-off's scale on the output hold
+of ``scan_out[2]`` (a removal check from the frame reset, printed first in its report, reads
++0.350 ns, as in the sign-off), and the power account (power-table-21) gives 92.70, 112.38 and 139.80 mW at
 slow, typical and fast with idle at 5.79% to 5.90% of the workload's cell power.
 
 One more remedy was tried on final-21's database after the sign-off (clock-split-2, not kept): a

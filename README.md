@@ -106,9 +106,10 @@ Weak points, none of them a failed check:
   setup miss is over 250 um away. It routes the changed nets with the detailed router's full first
   passes, about half an hour even for six nets.
 * The two ECO rounds time the fast corner at 0.786 of the nominal capacitance. On final-21 that reads
-  the worst fast hold slack in func, a removal check from the frame reset, at +0.044 ns, where the
-  same script at the sign-off's scale of 0.88 reads +0.037 ns (fast-hold-21). The sign-off's own hold
-  figure is +0.050 ns.
+  the worst fast hold slack in func at +0.044 ns, at a decisions SRAM data input, where the same
+  script at the sign-off's scale of 0.88 reads +0.037 ns on the output hold of `scan_out[2]`
+  (fast-hold-21). The sign-off reads that output hold at +0.063 ns and its hold figure at +0.050 ns
+  (signoff-21); the 26 ps between the two readings of one path was not traced.
 * Placement does not repeat itself to the byte: two runs on the same inputs mirrored 70,168 and
   70,167 instances, so a build from an empty folder differs in detail from a released layout.
 * Every stage's stamp holds the thread count, so a make target run with another THREADS redoes the
