@@ -619,19 +619,21 @@ again; the clock nets and every other wire stay as routed. A new net is sized on
 misses its route's detours, so the slew target keeps a margin of 30%, the capacitance target 20% and
 the setup repair 0.2 ns. Each round ends with an antenna repair on the routed wires, with a ratio
 margin of 30%, and routes again where it placed a diode. Between the two rounds a clock ECO works
-clk_core's insertion delay toward its limit. The tree's balancing cells were sized on estimated wires,
-and a long routed clock net is slower than its estimate, so the sinks behind it arrive late while
-still behind the balancing cells that the estimate gave them. On the first round's database,
-extracted at the slow corner, the latest sink therefore loses a balancing cell on its own clock path,
-nearest the sink first, and so on until no sink arrives after 2.95 ns (the 3.0 ns limit less 50 ps
-for the later rounds). A cell is taken out only if no sink below it then arrives before 2.55 ns, so
-that the skew within clk_core would stay 0.1 ns inside its 0.5 ns limit if each cell saved its own
-delay. Only the changed clock nets are routed again. Taking a cell out saves less than its own
-delay, since the cell before it then drives a larger input. On the layout of the port repairs the
-final database's clock report reads the latest sink at 3.108 ns, over the limit, and the skew at
-0.499 ns (run own-21): the free-running branch's direct net of 4.9 mm is slower than its estimate by
-0.36 ns and reaches its far-east loads with a slew near 1 ns, which only the tree's own stage can
-mend. The second round repairs the first round's new cells on the wires that it routed, and setup
+clk_core's insertion delay toward its limit. The tree was built and balanced on estimated wires, and a
+long routed clock net is slower than its estimate. On the layout of the port repairs the transform
+engine's free-running branch fed its eight leaf-group buffers from one sg13g2_buf_16 over 4.9 mm of
+wire, and the far-east loads got their edge half a nanosecond after the driver, with a slew near 1 ns.
+The clock ECO runs in passes, each on the slow extraction of its input, and routes again only the
+clock nets that it changed. In each pass a clock buffer whose wire to a load takes more than
+0.15 ns, above a sink that arrives after 2.95 ns (the 3.0 ns limit less 50 ps for the later rounds),
+drives each of its loads through a sg13g2_buf_16 of its own placed beside it, so that each wire
+carries one load. Elsewhere the latest sink loses a balancing cell on its own clock path, nearest the
+sink first, as long as no sink below the cell then arrives before 2.5 ns, which keeps the skew 50 ps
+inside its limit. A sink with no such cell is passed over. Taking a cell out saves less than its own
+delay, since the cell before it then drives a larger input, so the next pass repeats the step on the
+routed result, for at most three passes. The clock report times the arrivals with the functional
+constraints' 5% late derate and the ports' driving cells, as the sign-off times paths.
+The second round repairs the first round's new cells on the wires that it routed, and setup
 and hold on the changed clock arrivals. A hold stage repairs func at the fast corner alone, and an
 antenna stage then repeats the antenna round until OpenROAD's check finds no violation, at most three
 times.

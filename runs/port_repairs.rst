@@ -99,12 +99,56 @@ Known weaknesses of these checks:
 
 * The sign-off drops the figures of a failing run, so on release 1.1's RTL bench_max_frame_cycles
   read 48,650. The miss showed as the failed bench check alone.
-* After a realignment the bench ignores the port until it sees ``dmp_valid`` low, for at most eight
-  clk_half cycles. It judges the edge of every output change, but not that the clear comes exactly
-  at S + 2.
+* A late clear shows only in a realignment with ``dmp_ready`` low at E + 2, since with it high the
+  port drops ``dmp_valid`` through an ordinary transfer (see Realignment clear at E + 2 below).
 * The output-edge monitor resolves simulation time steps only, so in zero-delay simulation it can't
   order changes within a step.
 * The phase cases check the counters, not the symbols, because their phases are the bench's own.
+
+Realignment clear at E + 2
+==========================
+
+The bench at first ignored the demapper port after a realignment until it saw ``dmp_valid`` low, for
+up to eight clk_half cycles, so it did not judge that the clear comes exactly at the clk_half edge
+E + 2. It now does. With E the clk_core edge that samples the out-of-phase ``div_sync``, the port
+must still show a symbol at E + 2 if one was held with ``dmp_ready`` low or the lost frame was in
+mid-drain with ``dmp_ready`` high, a transfer at E + 2 belongs to the lost frame and is neither
+counted nor compared, and ``dmp_valid`` must be low at E + 4. The core reset keeps its own window.
+
+The bench's model of the demapper's divider was also wrong at E. The pulse loads the count one edge
+late, so the count still steps at E, and clk_half rises there only if the count was odd. The model
+had put a clk_half edge at E for every pulse, so for two of the four phases it took the E + 2 symbol
+at E and let any output change at E pass.
+
+Run bench-realign-1, on the RTL of this layout, with the check applied to copies of the RTL that are
+not committed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - Result
+   * - as committed
+     - ``signoff run --only bench``: 16 of 16 items, every run passes (121 s); realign with seeds 1,
+       2 and 3, realign_stall and core_reset pass
+   * - port cleared one clk_half cycle late
+     - realign fails: ``dmp_valid still high at E + 4, not cleared at E + 2 (realignment at core
+       cycle E = 168348)``, and realign_stall the same way; the bench before the change passes it
+   * - port cleared by the clk_half reset, between edges (the defect that the repair mended)
+     - realign fails: ``demapper outputs changed (dmp_valid=0 symbol) at 783635.000 ns, 10.000 ns
+       after the demapper's clk_half edge``
+   * - port cleared at the clk_half edge E
+     - realign fails: ``dmp_valid fell before E + 2 with a symbol due (realignment at core cycle
+       E = 78363)``
+
+Each realignment's phase offset is drawn at random, so no run pins every offset with and without a
+stall. Only ``dmp_valid`` is judged at E + 4, not that the symbol fields are cleared, and the symbol
+taken at E + 2 is not compared. The rule that a symbol is due at E + 2 rests on one symbol each
+clk_half cycle while ``dmp_ready`` stays high, and would fail wrongly on a gap in ``dmp_valid`` just
+before E, which no run showed. The bench's sample and response port model still puts a clk_qtr
+edge at E for every pulse. Read from rtl/clock_reset.sv, not simulated: for two of the four phases
+the block's clk_qtr rises again at E + 1, as its divider re-phases, while the realignment resets the
+clk_qtr domain, and the interface's E + 4m describes the edges after that.
 
 The new layout
 ==============

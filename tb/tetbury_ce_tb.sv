@@ -214,6 +214,8 @@ module tetbury_ce_tb;
   bit flushing = 1'b0;
   int flush_edges = 0;
   bit valid_at_sync = 1'b0;
+  longint realign_cycle = -1;
+  int lost_symbols = 0;
   int worst_frame_cycles = -1;
 
   // demapper output changes and the demapper's clk_half edges
@@ -297,9 +299,14 @@ module tetbury_ce_tb;
 
   // neighbour dividers and port models
   always @(posedge clk_core) begin
+    bit half_edge;
     core_cycle = core_cycle + 1;
     if (core_cycle > watchdog_cycles)
       fail($sformatf("watchdog after %0d core cycles", watchdog_cycles));
+
+    // div_sync loads the count only at the next edge, so the count still steps on at the pulse's own
+    // edge, where clk_half rises only if the count was odd
+    half_edge = neighbour_phase[0];
     if (div_sync) begin
       neighbour_phase = 2'd0;
       valid_at_sync = seen_valid;
@@ -308,12 +315,14 @@ module tetbury_ce_tb;
     end else begin
       neighbour_phase = neighbour_phase + 2'd1;
     end
-    if (!neighbour_phase[0]) begin
+    if (half_edge) begin
       half_edge_ns = $realtime;
       demapper_edge();
     end
     if (div_sync && cut_at_sync) begin
+      lost_symbols = symbol_index;
       demapper_cut();
+      realign_cycle = core_cycle;
       cut_at_sync = 1'b0;
     end
     if (neighbour_phase == 2'd0)
@@ -730,17 +739,35 @@ module tetbury_ce_tb;
     int block;
     symbol = {seen_first, seen_csi, seen_im, seen_re};
 
-    // the port is emptied after a realignment, and nothing on it counts until dmp_valid is low
+    // the port is emptied after a core reset, and nothing on it counts until dmp_valid is low
     if (flushing) begin
       flush_edges++;
       if (!seen_valid)
         flushing = 1'b0;
       else if (flush_edges > FLUSH_EDGES)
-        fail($sformatf("dmp_valid still high %0d clk_half cycles after a realignment or reset", flush_edges));
+        fail($sformatf("dmp_valid still high %0d clk_half cycles after a core reset", flush_edges));
       hold_pending = 1'b0;
       hold_exempt = 1'b0;
     end
-    if (!flushing && hold_pending && !hold_exempt) begin
+
+    // A realignment at E keeps the port to the clk_half edge E + 2, whose transfer still belongs to the
+    // lost frame, and clears it there. E + 2 must still show a symbol held with dmp_ready low, or the
+    // next one of a frame in drain with dmp_ready high.
+    if (realign_cycle >= 0 && core_cycle == realign_cycle + 2) begin
+      if (!seen_valid && (hold_pending || (lost_symbols != 0 && dmp_ready)))
+        fail($sformatf("dmp_valid fell before E + 2 with a symbol due (realignment at core cycle E = %0d)",
+                       realign_cycle));
+      else if (hold_pending && symbol != held_symbol)
+        fail($sformatf("held symbol changed before E + 2 (realignment at core cycle E = %0d)", realign_cycle));
+      hold_pending = 1'b0;
+    end
+    if (realign_cycle >= 0 && core_cycle == realign_cycle + 4) begin
+      if (seen_valid)
+        fail($sformatf("dmp_valid still high at E + 4, not cleared at E + 2 (realignment at core cycle E = %0d)",
+                       realign_cycle));
+      realign_cycle = -1;
+    end
+    if (!flushing && realign_cycle < 0 && hold_pending && !hold_exempt) begin
       block = current_block;
       if (symbol_index == 0)
         block = expected_blocks.size() > 0 ? expected_blocks[0] : -1;
@@ -750,7 +777,7 @@ module tetbury_ce_tb;
         fail($sformatf("symbol changed while dmp_ready was low (frame %0d, subcarrier %0d)", block, symbol_index));
     end
     hold_exempt = 1'b0;
-    if (!flushing) begin
+    if (!flushing && realign_cycle < 0) begin
       if (seen_valid && !dmp_ready)
         frame_blocked++;
       if (seen_valid && dmp_ready) begin
@@ -829,12 +856,18 @@ module tetbury_ce_tb;
       $display("frame %0d cut after %0d symbols", current_block, symbol_index);
     symbol_index = 0;
     frame_blocked = 0;
+    stall_hold = 0;
+    expected_blocks.delete();
+  endtask
+
+  // the core reset clears the port between edges
+  task automatic demapper_reset();
+    demapper_cut();
     hold_pending = 1'b0;
     hold_exempt = 1'b1;
-    stall_hold = 0;
     flushing = 1'b1;
     flush_edges = 0;
-    expected_blocks.delete();
+    realign_cycle = -1;
   endtask
 
   task automatic expect_frames(input int first_block, input int count);
@@ -1006,7 +1039,7 @@ module tetbury_ce_tb;
     rst_core_n = 1'b0;
     ports_open = 1'b0;
     reset_since_request = 1'b1;
-    demapper_cut();
+    demapper_reset();
   endtask
 
   // core reset held for 12 clk_core edges and released between edges
