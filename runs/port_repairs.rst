@@ -408,3 +408,61 @@ skew to 0.428 ns. The direct branch's far sinks therefore gain at least 0.07 ns,
 branch's 626 late sinks are left at up to 3.037 ns. The change moves the arrivals of over a quarter of the
 sinks, so it would need the setup and hold repairs again, and the gated branch would still be late.
 It belongs in the clock tree stage with the rest of the mend.
+
+Final-22: the clock ECO in passes
+=================================
+
+The old clock ECO stopped at the first sink that it could not mend. On final-21's database
+(clock-dry-1) that was a register below the direct net's far-east leaf-group buffer at 3.108 ns, and
+its clock path shows where the time goes (slow, with the 5% late derate):
+
+.. code-block:: text
+
+   pin                                            arrival   slew
+   g_core_gate[0] clock gate, CLK                 0.833
+   its output, GCLK                               1.131
+   clock_gate_8_direct (buf_16), X                1.412
+   leaf-group buffer at x 2,239, y 1,057 um, A    1.918     0.976
+   the same buffer, X                             2.373
+   third-level buffer, X                          2.668
+   second-level buffer, X                         2.967
+   first-level buffer, X                          3.106
+   u_transform_engine/skew_lane0[73], CLK         3.108
+
+The latest register outside that net, in kernel 20, lay behind a local gate whose sg13g2_buf_8
+drove a second-level buffer over 1 mm away (0.217 ns of wire, 0.485 ns of slew), below the gated
+branch's net (0.199 ns of wire). Neither path has a balancing cell left that the floor allows to be
+taken out. The clock ECO now gives each load of such a long net a driver of its own beside the
+old driver, passes over sinks that it can't mend, and works in passes on the routed result (plan,
+Repair after the tree).
+
+The own clock report times arrivals with the functional constraints, so it includes their 5% late
+derate and the ports' driving cells. Without the derate final-21's latest sink reads 2.960 ns and
+the skew 0.476 ns (clock-derate-1), and the views' Liberty, written without derates or input
+drivers, gives a clock tree path of 2.848 ns. The project keeps the derated figure as the one judged
+against the 3.0 ns limit.
+
+Run final-22 is final-21's databases through the first ECO round, then the new clock ECO and the
+flow's later stages to GDS (flow of commit cff4acb).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pass
+     - clk_core on its input
+     - Changes
+     - Time
+   * - 1
+     - earliest 2.672 ns, latest 3.377 ns
+     - seven long nets fed, 51 sg13g2_buf_16 (the engine's direct net, 0.543 ns of wire, its gated net,
+       0.200 ns, four other gates' or groups' nets and one local gate's), 29 balancing cells out,
+       63 nets routed again
+     - 33 min
+   * - 2
+     - earliest 2.598 ns, latest 3.107 ns (the response SRAM u_cir, below the root gate g_core_gate[7])
+     - 47 balancing cells out, 44 nets routed again
+     - 31 min
+   * - 3
+     - earliest 2.598 ns, latest 2.954 ns
+     - one balancing cell out, for a kernel 20 register 4 ps over the target
+     -
