@@ -34,9 +34,13 @@ Clocks
 
 The divider is a two-bit counter c on clk_core. A ``div_sync`` pulse sampled high at the clk_core edge
 E sets c to 0 at E (the pulse is registered on entry, so c takes the value 1 at E + 1, which is
-where a clear at E would have brought it). clk_half rises at the clk_core edges E + 2m and clk_qtr at E + 4m, so each
-divided-clock port launches and captures on the clk_core edge that follows the last ``div_sync`` by a
-multiple of two (clk_half) or four (clk_qtr) cycles. The neighbors' dividers take the same pulse.
+where a clear at E would have brought it). From E + 2 on, clk_half rises at the clk_core edges E + 2m
+and clk_qtr at E + 4m, so each divided-clock port launches and captures on the clk_core edge that
+follows the last ``div_sync`` by a multiple of two (clk_half) or four (clk_qtr) cycles. The
+neighbors' dividers take the same pulse. At E the count still steps on from its old value c', so
+clk_half rises at E only if c' is odd, and a divider out of phase with c' at 1 or 2 gives clk_qtr
+one more rising edge at E + 1, three clk_core cycles before E + 4. That edge comes with a
+realignment, which resets the divided domains from E + 1.
 
 The first ``div_sync`` after a core reset aligns the divider and is not counted. A later
 ``div_sync`` that finds c already at 0 after E changes nothing. One that finds the divider out of

@@ -146,9 +146,10 @@ stall. Only ``dmp_valid`` is judged at E + 4, not that the symbol fields are cle
 taken at E + 2 is not compared. The rule that a symbol is due at E + 2 rests on one symbol each
 clk_half cycle while ``dmp_ready`` stays high, and would fail wrongly on a gap in ``dmp_valid`` just
 before E, which no run showed. The bench's sample and response port model still puts a clk_qtr
-edge at E for every pulse. Read from rtl/clock_reset.sv, not simulated: for two of the four phases
-the block's clk_qtr rises again at E + 1, as its divider re-phases, while the realignment resets the
-clk_qtr domain, and the interface's E + 4m describes the edges after that.
+edge at E for every pulse. From the divider's register equations in rtl/clock_reset.sv, not from a
+simulation, the block's clk_qtr rises at E only in phase, and rises at E + 1 when the count stood at 1
+or 2 before E, three clk_core cycles ahead of E + 4, while the realignment resets the clk_qtr domain.
+The interface (Clocks) now states both.
 
 The new layout
 ==============

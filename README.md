@@ -99,9 +99,9 @@ Weak points, none of them a failed check:
 * After a realignment the bench judges that the demapper port clears at the clk_half edge E + 2, but
   a late clear shows only where `dmp_ready` is low at E + 2, and each realignment's phase is drawn at
   random. The other weak points of the new checks are in runs/port_repairs.rst.
-* Read from the RTL and not simulated: for two of the four phases an out-of-phase `div_sync` gives
-  clk_qtr an extra rising edge at E + 1 as the divider re-phases, while the realignment resets that
-  domain. The interface's edges E + 4m describe the edges after it.
+* The bench's model of the sample and response ports puts a clk_qtr edge at every `div_sync` edge E.
+  The block's clk_qtr rises at E only in phase, and out of phase it can rise at E + 1 instead
+  (interface, Clocks), while the realignment keeps those ports closed.
 * The clk_half and clk_qtr registers other than the demapper port are still cleared one clk_core
   cycle after the realigning `div_sync` edge. Their destinations were read one by one, and none of
   them leaves the block (runs/port_repairs.rst).
