@@ -633,6 +633,10 @@ inside its limit. A sink with no such cell is passed over. Taking a cell out sav
 delay, since the cell before it then drives a larger input, so the next pass repeats the step on the
 routed result, for at most three passes. The clock report times the arrivals with the functional
 constraints' 5% late derate and the ports' driving cells, as the sign-off times paths.
+On the layout of the port repairs (final-22) the first pass fed seven nets through 51 buffers, the
+three passes took 77 balancing cells out, and the final database's clock report reads clk_core's
+latest sink at 2.953 ns and its skew at 0.351 ns (run own-clocks-22), where the old rule had left
+3.108 and 0.499 ns.
 The second round repairs the first round's new cells on the wires that it routed, and setup
 and hold on the changed clock arrivals. A hold stage repairs func at the fast corner alone, and an
 antenna stage then repeats the antenna round until OpenROAD's check finds no violation, at most three

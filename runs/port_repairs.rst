@@ -462,8 +462,53 @@ flow's later stages to GDS (flow of commit cff4acb).
    * - 2
      - earliest 2.598 ns, latest 3.107 ns (the response SRAM u_cir, below the root gate g_core_gate[7])
      - 47 balancing cells out, 44 nets routed again
-     - 31 min
+     - 28 min
    * - 3
      - earliest 2.598 ns, latest 2.954 ns
      - one balancing cell out, for a kernel 20 register 4 ps over the target
-     -
+     - 30 min
+
+The later stages then ran on the clock ECO's result:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Time
+     - Result
+   * - second ECO round
+     - 73 min (34 min of it in the antenna round)
+     - setup in func from -0.296 ns on the clock ECO's extracted wires to +0.202 ns on the repair's
+       estimate, 61 endpoints, the correction queue's weak drivers again not buffered (RSZ-0075);
+       580 nets routed again, 57 diodes
+   * - hold
+     - 29 min
+     - 15 endpoints at fast, 4 hold buffers, 29 nets routed again
+   * - antenna
+     - 29 min
+     - 4 nets over the ratio, one round, 7 diodes, none left
+   * - wire ECO
+     - 70 min, of it 24 min for the buffers' nets and 41 min for one antenna round
+     - setup -0.197 ns before; six weak drivers of 317 to 534 um buffered, the correction queue's
+       three of final-21 and three in the transform engine; 12 nets routed again, one antenna round, 1 diode
+   * - final
+     - 8 min, and the GDS
+     - setup +0.101 ns in func at slow (a transform engine path to ``format_re[14]``), hold +0.048 ns
+       at fast, in the final stage's extraction; 61% of the core in cells and macros
+
+The final database's clock report (own-clocks-22) passes every figure:
+
+.. code-block:: text
+
+   insertion clk_core          2.953 ns  3.000 ns  ok    u_transform_engine/u_kernel20/spectrum[612]$_DFF_PN0_/CLK
+   insertion clk_half          2.754 ns  3.600 ns  ok    u_clock_reset/u_half_sync/meta$_DFF_PN0_/CLK
+   insertion clk_qtr           2.714 ns  3.600 ns  ok    u_frame_writer/tap[6]$_DFFE_PN0P_/CLK
+   skew clk_core               0.351 ns  0.500 ns  ok
+   skew clk_half               0.070 ns  0.500 ns  ok
+   skew clk_qtr                0.238 ns  0.500 ns  ok
+   crossing skew               0.275 ns  0.600 ns  ok
+
+The latest sink is 47 ps inside the limit, 1 ps earlier than the clock ECO's last measurement before
+its third pass (2.954 ns), and the earliest (2.602 ns) is in kernel 27. Not run on final-22 in this record: the sign-off, the views and
+their read-back, the other own checks, the power account and the fast hold script. The wire ECO's
+antenna round routed the whole die's first passes again for one net, so the stage took 70 minutes.

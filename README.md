@@ -9,7 +9,7 @@ hold two received frames, the transform workspace, the channel response, the dec
 impulse responses. The block is built flat: ORFS synthesis, then the project's own OpenROAD stages
 through scan stitching, clock trees, routing, ECOs and GDS.
 
-![Routed layout of run final-21, the RTL with the port repairs: the ten SRAM macros around the logic](runs/layout.png)
+![Routed layout of run final-22, the RTL with the port repairs: the ten SRAM macros around the logic](runs/layout.png)
 
 This commit's RTL holds three repairs at the ports and ECO 1's counter rule, which release 1.1 added
 by a patch (runs/port_repairs.rst):
@@ -21,38 +21,43 @@ by a patch (runs/port_repairs.rst):
 * The demapper port's outputs change only after clk_half edges, across a realignment too.
 
 The repairs need a new layout, since the convolver's extra lanes can't be added by an ECO. That
-layout (run final-21, RTL of commit 7f31732) is built from synthesis to GDS by this commit's flow.
-Its sign-off (run signoff-21) reads SIGNOFF OPEN, with every check passing but the whole-design
-mutant draw, and its clock misses clk_core's insertion delay target: the latest sink arrives at
-3.108 ns against 3.0 ns at slow, with the skew at 0.499 ns against 0.5 ns (run own-21,
-runs/port_repairs.rst). Release 1.1 (commit c9e4ae5) is the last layout
-whose own checks all passed, and it has the three faults that this RTL repairs. **The block is not
-signed off.**
+layout is built from synthesis to GDS by this commit's flow, as run final-22 (RTL of commit
+7f31732). It takes its databases through the first ECO round from final-21, and redoes the clock ECO,
+which now gives each load of a long clock net a driver of its own and works in passes, and every
+stage after it. In its final database's clock report clk_core's latest sink arrives at 2.953 ns
+against 3.0 ns at slow, with the skew at 0.351 ns against 0.5 ns (run own-clocks-22), where
+final-21 read 3.108 and 0.499 ns. The final stage's extraction reads setup at +0.101 ns and hold at
++0.048 ns. **final-22 has not been through the sign-off yet.** The last sign-off, signoff-21 of
+final-21 (flow of commit e99d790), read SIGNOFF OPEN, with every check passing but the whole-design
+mutant draw. Release 1.1 (commit c9e4ae5) is the last layout whose own checks all passed, and it has
+the three faults that this RTL repairs. **The block is not signed off.**
 
 ## Targets and results
 
-The function figures are this commit's RTL and bench (run fn-1 at commit 7f31732, whose RTL and
-bench this commit keeps, and the sign-off run signoff-21). The layout figures are final-21's, the
-layout of that RTL built by the flow of commit e99d790, which this commit keeps, from the sign-off
-run signoff-21 and the own checks own-21. runs/release.rst and runs/release_1_1.rst hold the two releases'
-histories.
+The function figures are this commit's RTL and bench (run ci-29 at commit 9810c84, whose RTL and
+bench this commit keeps, run fn-1 at commit 7f31732 on the same RTL with the bench before its
+realignment check was tightened, and the sign-off run signoff-21). The layout figures come from two
+layouts of that RTL. Rows that name final-22 or own-clocks-22 are final-22's, the layout that this
+commit's flow builds. Rows that name signoff-21 or own-21 are final-21's, built by the flow of commit
+e99d790, whose clock ECO and later stages this commit changes. runs/release.rst and
+runs/release_1_1.rst hold the two releases' histories.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Frame with one refinement, sample 254 of the next header to the last soft symbol | at most 52,000 core cycles | 47,980 in the workload run, 48,184 at worst over the runs (responses back to back in each header mode) | fn-1 |
-| Bit-exact output against the reference model | every soft symbol and channel state | 16 of 16 bench items pass | signoff-21 |
-| Coverage of the RTL | 90% of lines and branches | 95.47% of lines, 90.34% of branches; passes again | fn-1, signoff-21 |
-| Mutants caught | 85% of 30, 70% of 20 | 25 of 30 (83%), open; control logic 15 of 20, passes | fn-1, signoff-21 |
+| Frame with one refinement, sample 254 of the next header to the last soft symbol | at most 52,000 core cycles | 47,980 in the workload run, 48,184 at worst over the runs (responses back to back in each header mode) | fn-1, ci-29 |
+| Bit-exact output against the reference model | every soft symbol and channel state | 16 of 16 bench items pass | ci-29, signoff-21 |
+| Coverage of the RTL | 90% of lines and branches | 95.47% of lines, 90.34% of branches; passes again | ci-29, signoff-21 |
+| Mutants caught | 85% of 30, 70% of 20 | 25 of 30 (83%), open; control logic 15 of 20, passes | ci-29, signoff-21 |
 | Power and unit rules, monitor bench | every run passes, each survivor fails it | passes on this RTL, and fails on each of the five survivors applied to it | ci-25, rules-3 |
 | Control outputs after reset, four-state RTL simulation | no X or Z | dmp_valid, dmp_first and reg_ack known | own-21 |
 | Utilization at the floorplan, aspect ratio | 52%, 1.4:1 | 52.28%, 1.399 | own-21 |
 | Gate-level simulation, zero delay | every run on both netlists | 24 of 24 | signoff-21 |
-| Setup, extracted | 0 ns or more | +0.185 ns in func at slow | signoff-21 |
-| Hold, extracted | 0 ns or more | +0.050 ns | signoff-21 |
+| Setup, extracted | 0 ns or more | +0.101 ns in func at slow in the final stage's report (final-22); +0.185 ns (signoff-21) | final-22, signoff-21 |
+| Hold, extracted | 0 ns or more | +0.048 ns in the final stage's report (final-22); +0.050 ns (signoff-21) | final-22, signoff-21 |
 | Slew, capacitance, fanout, corners, constraints | as the sign-off's bars | every item passes | signoff-21 |
-| Insertion delay, clk_core; clk_half and clk_qtr | at most 3.0 ns; 3.6 ns | **3.108 ns**; 2.756 and 2.716 ns | own-21 |
-| Skew within clk_core; clk_half and clk_qtr | at most 0.5 ns | 0.499 ns; 0.070 and 0.237 ns | own-21 |
-| Skew at the crossing register pairs | at most 0.6 ns | 0.294 ns | own-21 |
+| Insertion delay, clk_core; clk_half and clk_qtr | at most 3.0 ns; 3.6 ns | 2.953 ns; 2.754 and 2.714 ns, with the 5% late derate | own-clocks-22 |
+| Skew within clk_core; clk_half and clk_qtr | at most 0.5 ns | 0.351 ns; 0.070 and 0.238 ns | own-clocks-22 |
+| Skew at the crossing register pairs | at most 0.6 ns | 0.275 ns | own-clocks-22 |
 | Antennas, power grid, parasitics, crossings | none over | every item passes | signoff-21 |
 | DRC, LVS and routing | none | pass (the kit's extra rules and density not run; the SRAMs are black boxes) | signoff-21 |
 | Scan chains | eight, none ending on a synchronizer's first stage | eight (six of 2,976 or 2,977 flops, one of 564 with a lockup latch, one of 50), shifted in simulation; the crossings check passes | own-21, signoff-21 |
@@ -67,31 +72,24 @@ checks all passed; it has the three faults that this RTL repairs.
 
 Closed: the specification, interface, integration notes and review record; the bit-exact model; the
 RTL with the port repairs and its testbench at 90% coverage; the constraints of both modes; the flow
-from synthesis to GDS with scan, a hand-built clock tree, two ECO rounds with a clock ECO between
-them, and the hold, antenna and wire ECO stages; releases 1.0 and 1.1 with ECO 1; the layout of the
-port repairs (final-21) with every sign-off check but the mutant draw passing (signoff-21); the
-monitor bench of the power and unit rules; the power account at three corners (power-table-21); the
-hand-off views and their read-back in a chip-level harness (views-21, own-21).
+from synthesis to GDS with scan, a hand-built clock tree, two ECO rounds with a clock ECO in passes
+between them, and the hold, antenna and wire ECO stages; releases 1.0 and 1.1 with ECO 1; the layout
+of the port repairs to GDS (final-22), whose own clock report now meets clk_core's insertion delay
+and skew targets (2.953 and 0.351 ns, own-clocks-22); the monitor bench of the power and unit
+rules.
 
 Open:
 
-* clk_core's insertion delay on the layout of the port repairs (final-21): 3.108 ns against the 3.0 ns
-  target in the final database's clock report (own-21), with the skew at 0.499 ns, 1 ps inside its
-  limit. 1,612 of the 17,868 clk_core sinks arrive after 3.0 ns, all below the transform engine's root
-  gate. The latest 986 lie behind the free-running branch's direct net, 0.88 pF over 4.9 mm, which
-  reaches its far-east leaf-group buffers with a slew near 1 ns; the other 626 are in the same gate's
-  gated branch. The clock ECO can't take out enough of the balancing cells below them without breaking
-  the skew, and a wider route and a copied driver made it no better. A repeater for the direct net's
-  eastern half brought the latest sink to 3.037 ns on final-21's database and left the gated branch
-  late; it was not kept, since it moves a quarter of the arrivals after the repairs
-  (runs/port_repairs.rst). The mend belongs in the clock tree stage, a tap or driver for each half of that branch or an estimate of its
-  long nets that the extraction confirms, and needs a run from that stage (about six hours to GDS at
-  8 threads, then the sign-off).
-* The whole-design mutant draw, 25 of 30 on this RTL (fn-1, signoff-21), with the same five survivors
-  as releases 1.0 and 1.1, and the sign-off's only open check (SIGNOFF OPEN). No survivor changes a
-  port. Survivor 11 is a plain miss, since the sign-off's set-aside analysis decided that it changes
-  the workspace's write data in read cycles. 6, 17, 30 and 31 are 'tool:' items, whose proofs stopped
-  undecided again in signoff-21. The monitor bench (`make rules`) fails on each of the five
+* The sign-off of final-22, and its own checks other than the clock report (scan, idle power,
+  floorplan, views and their read-back in the harness), the power account and the fast hold script,
+  none of which has run on it. final-21's sign-off (signoff-21) passed every check but the mutant
+  draw, and its own checks (own-21) passed but for the clock report. The integration notes' power
+  table, mean arrivals, scan lengths and harness figures are still final-21's, named as such.
+* The whole-design mutant draw, 25 of 30 on this RTL (ci-29, fn-1, signoff-21), with the same five
+  survivors as releases 1.0 and 1.1, and the sign-off's only open check (SIGNOFF OPEN). No survivor
+  changes a port. Survivor 11 is a plain miss, since the sign-off's set-aside analysis decided that it
+  changes the workspace's write data in read cycles. 6, 17, 30 and 31 are 'tool:' items, whose proofs
+  stopped undecided again in signoff-21. The monitor bench (`make rules`) fails on each of the five
   (runs/mutants.rst). The row is in signoff/pending.
 
 Weak points, none of them a failed check:
@@ -107,7 +105,12 @@ Weak points, none of them a failed check:
   them leaves the block (runs/port_repairs.rst).
 * The wire ECO buffers only drivers of strength 1 or 2 whose next pin on a path within 0.1 ns of a
   setup miss is over 250 um away. It routes the changed nets with the detailed router's full first
-  passes, about half an hour even for six nets.
+  passes, about half an hour even for six nets, and an antenna round doubles that.
+* The clock ECO and the own clock report time arrivals with the functional constraints' 5% late
+  derate, the stricter reading of the insertion delay target (final-21's latest sink read 2.960 ns
+  without it, clock-derate-1). The clock ECO's last pass routes the nets that it changed, and nothing
+  measures the result before the second ECO round, so a pass that still misses the target ends the
+  stage without a warning.
 * The two ECO rounds time the fast corner at 0.786 of the nominal capacitance. On final-21 that reads
   the worst fast hold slack in func at +0.044 ns, at a decisions SRAM data input, where the same
   script at the sign-off's scale of 0.88 reads +0.037 ns on the output hold of `scan_out[2]`
